@@ -1,0 +1,232 @@
+Gyor-VMU plan
+=============
+
+Gyor-VMU is the vector memory unit of one in-order vector core, built on
+ASAP7 for 850 MHz (1176 ps) in two levels: the top ``gyor_vmu`` and one
+hardened partition ``vmu_bank``, placed four times as ``u_bank0`` to
+``u_bank3``. Each bank holds 8 KiB of a 32 KiB two-way, physically tagged,
+write-back buffer with 64-byte lines. Its data sits in four
+``fakeram_256x64`` macros, and its tags in two ``fakeram7_64x28`` macros.
+The TLB at the top uses two ``fakeram7_128x64`` macros. The withdrawn
+256x128 macro is used nowhere. The ports and registers are specified in
+:doc:`interface`.
+
+Units
+-----
+
+=================== ========= ============================================================
+unit                level     function
+=================== ========= ============================================================
+``vmu_request``     top       request queue, bank bits, same-bank count, ``seq_ready``,
+                              issue schedule and slot tokens
+``vmu_agu``         top       four 39-bit element addresses, misalignment check
+``vmu_utlb``        top       16-entry four-port micro-TLB, one refill at a time
+``vmu_l2tlb``       top       256-entry two-way TLB, page-walker port
+``vmu_arbiter``     top       bank grants, lower lane first, retries
+``vmu_crossbar``    top       lane requests to the four bank ports
+``vmu_return``      top       bank results and faults to the ``rf_`` port
+``vmu_apb``         top       registers, counters, clock-domain handshakes
+``vmu_reset``       top       one synchronizer per reset
+``bank_pipe``       bank      tag and data access, compare, way select, forwarding,
+                              alignment
+``bank_lines``      bank      ``LINE_BUFFERS`` line buffers, victim choice, fills
+``bank_miss``       bank      miss queue and replays
+``bank_link``       bank      L2 link, credits
+``bank_store``      bank      write buffer
+=================== ========= ============================================================
+
+Sizes are in ``vmu_pkg``. ``LINE_BUFFERS`` (planned 4, range 2 to 6) is the
+number of line buffers and outstanding misses per bank.
+
+Hit pipeline
+------------
+
+Cycle 0 is the acceptance cycle. Each row's register loads at the end of
+the cycle.
+
+===== =========================================================== ===============
+cycle stage                                                       where
+===== =========================================================== ===============
+0     acceptance, bank bits, same-bank count n, request queue     top, west end
+1     address generation                                          top, west end
+2     micro-TLB match, arbitration (issue stage)                  top, west end
+3     crossbar, lane bus to the bank input register               top band
+4     macro address and enables, macros latch                     partition
+5     macro output, tag compare, way select, forwarding, align    partition
+6     return bus to the west end                                  top band
+7     lane assembly, ``rf_`` output register                      top, west end
+===== =========================================================== ===============
+
+A conflict-free hit returns in cycle 8. A beat with n elements in one bank
+spends n cycles at the issue stage and returns its last element in cycle
+7 + n, so a four-way beat uses the whole 11-cycle budget and no stage can be
+added.
+
+Issue schedule
+~~~~~~~~~~~~~~
+
+Every cycle of the issue stage (cycle 2) is one of: an issue cycle of a
+beat, a slot token, a stall for a micro-TLB refill, or empty. ``vmu_request``
+counts the issue cycles that it owes: each accepted beat adds its n, each
+slot token adds 1, and each cycle that the issue stage is not stalled
+removes one. ``seq_ready`` for the next cycle is registered from the count
+that the current cycle leaves, and is 1 only when that count is at most 2.
+With no stall, a beat accepted in cycle 0 then reaches the issue stage in
+cycle 2 exactly, and is never held behind an earlier beat's retries. After
+a translation stall the count stays above 2 until the beats queued behind
+the miss and their retries have issued, so a beat accepted after the stall
+again sees the hit timing.
+
+The count uses n of the beat being accepted, which is why the bank bits and
+the same-bank count are formed from the low 8 address bits in the
+acceptance cycle, ahead of the ``seq_ready`` register.
+
+Slot tokens
+~~~~~~~~~~~
+
+A bank never stalls an element that it was sent. Work that needs a macro
+slot (fill writes, victim reads, replays of queued elements, write-buffer
+drains) uses a cycle in which the bank receives no element. Where the
+stream leaves none, the bank asks ``vmu_request`` for one:
+
+* ``work_req``: the bank has macro work waiting.
+* ``replay_req``: the bank has a load ready to replay. A replayed load
+  returns on its lane, so it needs a cycle in which no new element uses any
+  lane.
+* ``hold_req``: fewer than ``HOLD_MARGIN`` miss-queue entries are free.
+
+``vmu_request`` answers with a slot token: a cycle with ``seq_ready`` low
+whose place in the issue schedule is taken by a marker that travels through
+the request queue like a beat. At the issue stage the token sends no
+element to any bank, and grants the replay to one bank, in rotation among
+those whose ``replay_req`` is high in that cycle. Two banks therefore never
+replay into one lane in the same cycle. The other banks use the token's
+cycle for work that returns nothing. Because the token travels with the
+beats, a micro-TLB stall delays it with them and it can never land on a
+cycle that an accepted element uses. A new token is made only when no token
+is between acceptance and the issue stage, so each request is answered
+within the owed count plus 3 cycles. While any ``hold_req`` is high, every
+cycle is a token.
+
+A bank that is sent no element in a cycle may use that cycle's macros for
+work that returns nothing, token or not.
+
+Partition interface
+-------------------
+
+``vmu_bank`` ports. The request fields arrive from the crossbar register at
+the end of cycle 3 and are captured in the bank's input register. The
+return is the bank's output register at the end of cycle 5.
+
+================ ===== ====== ===========================================================
+port             dir   width  description
+================ ===== ====== ===========================================================
+clk              in    1      core clock
+rst_n            in    1      synchronous reset, active low, from ``vmu_reset``
+req_valid        in    1      an element for this bank
+req_store        in    1      store element
+req_size         in    2      element size
+req_lane         in    2      lane of the element
+req_tag          in    5      beat tag
+req_addr_hi      in    32     PA[39:8]: tag and set
+req_addr_lo      in    6      PA[5:0]: word and byte in the line
+req_data         in    64     store data, right-aligned
+slot_replay      in    1      this cycle is a token that grants this bank a replay
+rsp_valid        out   1      a load result
+rsp_lane         out   2      its lane
+rsp_tag          out   5      its tag
+rsp_data         out   64     its data, aligned and zero-extended
+replay_req       out   1      a load replay is ready
+work_req         out   1      macro work is waiting
+hold_req         out   1      miss queue nearly full
+evt_hit          out   1      a first access hit
+evt_miss         out   1      a first access missed
+flush_start      in    1      one-cycle pulse: write back and invalidate every line
+flush_busy       out   1      the flush is in progress
+l2_*             both  --     the bank's own L2 link, as in :doc:`interface`
+scan_en          in    1      scan shift enable
+test_mode        in    1      scan test mode
+scan_in          in    4      scan chain inputs
+scan_out         out   4      scan chain outputs
+================ ===== ====== ===========================================================
+
+A replayed load's result appears on ``rsp_`` in the same cycle as a hit
+issued at the token's issue cycle would, so ``vmu_return`` treats the two
+alike.
+
+Bank organisation
+-----------------
+
+One bank is 64 sets of two ways. The bank is PA[7:6], the set PA[13:8] and
+the tag PA[39:14] (26 bits). Each way has one ``fakeram7_64x28`` tag macro
+(26 tag bits, 2 spare). Valid and dirty bits are flops, 256 in a bank,
+because macro contents are random at power-up. Word k (PA[5:3]) of way w in
+set s is held in data macro ``2w + k[0]`` at address ``{s, k[2:1]}``, so one
+access reads two macros, one per way, and the way select picks one.
+
+* A load reads both tags and the two data macros of its word, compares,
+  selects, merges forwarded bytes, aligns and registers the result in
+  cycle 5.
+* A 64-bit store reads only the tags. A narrower store also reads its word,
+  because the macros have no write mask, and merges its bytes. A store hit
+  enters the write buffer.
+* The write buffer (``STORE_ENTRIES`` words) writes a word into its macro in
+  any cycle whose access leaves that macro free, and asks for a slot when it
+  is full.
+* Forwarding: every read compares set, way and word with the stores still
+  in the pipeline and with the write buffer, and takes the newest bytes.
+  The comparison is done a cycle early, from the bank input register.
+* A miss allocates a line buffer when one is free and no line buffer or
+  miss-queue entry already holds its line. Otherwise it joins the miss queue
+  behind the earlier elements of its line. A line stays pending until its
+  last queued element has replayed.
+* Each line buffer is one miss: victim read (4 cycles, two words each) when
+  the victim is dirty, write of the victim (two beats), read request, fill
+  (two beats), fill write into the macros (4 cycles) with the new tag, and
+  then the replays of its line in queue order. The victim is an invalid way
+  if there is one, else the set's victim pointer, and never a way that
+  another line buffer holds.
+* Replacement of a dirty line. When a miss chooses a victim, the victim's
+  valid bit is cleared in that cycle, so later accesses to the old line
+  miss and queue. Its victim read takes the newest data of every store to
+  it from the pipeline and the write buffer, and those write-buffer entries
+  are dropped in the same cycle, so no store to the old line survives into
+  the new one.
+* Flush walks every set and way, writes back dirty lines through a line
+  buffer, and clears the valid bits.
+
+Clocks and resets
+-----------------
+
+=========== ======== ============ ==========================================
+clock       period   source       domain
+=========== ======== ============ ==========================================
+``clk``     1176 ps  port         everything but the APB registers
+``pclk``    10 ns    port         APB registers and handshake
+=========== ======== ============ ==========================================
+
+Every flop has a synchronous reset, except the synchronizers. ``vmu_reset``
+holds three two-flop synchronizers: ``rst_n`` into ``clk``, ``presetn``
+into ``pclk`` and ``presetn`` into ``clk``. In test mode each synchronized
+reset is taken straight from its port. The partitions receive the
+synchronized core reset as their ``rst_n``.
+
+Outputs that start transfers (``seq_ready``, ``rf_valid``,
+``l2_req_valid``, ``ptw_req_valid``) are the AND of their register and the
+inverse of the synchronized reset, so no port takes or starts a transfer
+in a cycle in which the logic behind it is in reset.
+
+Crossings between ``clk`` and ``pclk``:
+
+* CTRL.COUNT_EN: a two-flop synchronizer into ``clk``.
+* TLB_INV and FLUSH: toggle flops on ``pclk``, two-flop synchronizers and an
+  edge detector on ``clk``. The flush's done toggle returns the same way.
+* Counter reads: a request toggle on ``pclk``, synchronized into ``clk``,
+  where all three counters are copied into a snapshot register and an
+  acknowledge toggle returns. The snapshot is held until the next request,
+  and is read on ``pclk`` once the acknowledge has crossed.
+
+The handshake and snapshot flops are reset by ``presetn`` (through the
+synchronizer of its clock), so a core reset does not disturb a read. The
+minimum reset lengths in :doc:`interface` cover two synchronizer stages and
+the round trip of one toggle in each direction.
