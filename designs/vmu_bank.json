@@ -1,0 +1,95 @@
+{
+  "top": "vmu_bank",
+  "files": [
+    "rtl/vmu_pkg.sv",
+    "rtl/bank_lines.sv",
+    "rtl/bank_link.sv",
+    "rtl/bank_miss.sv",
+    "rtl/bank_pipe.sv",
+    "rtl/bank_store.sv",
+    "rtl/vmu_bank.sv",
+    "rtl/vmu_sram_256x64.sv",
+    "rtl/vmu_sram_64x28.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "gyor_vmu_tb",
+    "files": [
+      "rtl/gyor_vmu.sv",
+      "rtl/vmu_agu.sv",
+      "rtl/vmu_apb.sv",
+      "rtl/vmu_arbiter.sv",
+      "rtl/vmu_crossbar.sv",
+      "rtl/vmu_crossbar_slice.sv",
+      "rtl/vmu_l2tlb.sv",
+      "rtl/vmu_lane_addr.sv",
+      "rtl/vmu_request.sv",
+      "rtl/vmu_reset.sv",
+      "rtl/vmu_return.sv",
+      "rtl/vmu_sram_128x64.sv",
+      "rtl/vmu_sync.sv",
+      "rtl/vmu_utlb.sv",
+      "tb/vmu_ref_pkg.sv",
+      "tb/vmu_l2_link.sv",
+      "tb/vmu_ptw_model.sv",
+      "tb/vmu_apb_master.sv",
+      "tb/gyor_vmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=miss +seed=3",
+      "+test=translate +seed=4",
+      "+test=modes +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb +seed=7",
+      "+test=random_start +seed=8 +verilator+rand+reset+2",
+      "+test=models +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/vmu_ref_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/macros/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeram7_64x28",
+      "model": "rtl/macros/fakeram7_64x28.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/vmu_bank/config.mk",
+    "sdc": [
+      "flow/vmu_bank/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_conflict_free_elements_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

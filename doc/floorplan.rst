@@ -1,0 +1,306 @@
+Gyor-VMU floorplan
+==================
+
+The unit is built in two levels. The partition ``vmu_bank`` is placed and
+routed once and used four times at the top ``gyor_vmu``, in one row along
+the top's north edge. This note derives the sizes, the macro and pin
+placement, the clock and supply plans, and the partition's port budgets,
+and gives the figures of the runs that placed both levels. All sizes come
+from the flow's own scripts (``flow/``), which find every object by query
+in the database, so a change of RTL moves the numbers and not the method.
+
+Utilization is counted as the flow's CORE_UTILIZATION and signoff count it:
+standard cells with taps, plus macros, over the core area. At the top the
+partitions count as macros by their footprint. Fill and decap are never
+counted.
+
+Partition
+---------
+
+Size
+~~~~
+
+The partition is a square. Its core side follows from the synthesized
+area at 54%, after the flops have been swapped to their scan versions, so
+that the figure is the one placed:
+
+.. math::
+
+   S_{core} = \sqrt{(A_{cells} + A_{taps} + A_{macros}) / 0.54}
+
+The taps depend on the side, so the side is found by iteration and then
+rounded up to whole rows (0.27 um, which is also five sites). The die adds
+two rows (0.54 um) on every side, so that the rails at the edge lie inside
+it. ``flow/vmu_bank/floorplan.tcl`` does this ahead of
+``initialize_floorplan`` and writes its figures to ``floorplan_size.rpt``.
+
+======================================= ================
+item                                    bank run
+======================================= ================
+cells after synthesis                   28,335
+flops, all swapped to SDFH              6,166
+clock gates (ICGx1, enable on scan_en)  37
+standard cells, scan flops in           4,364.2 um2
+taps (estimate)                         40.1 um2
+macros (4 x 16.72 x 42, 2 x 14.63 x 6)  2,984.5 um2
+core side                               117.18 um
+die side S                              118.26 um
+utilization at the floorplan            54.12%
+utilization after placement             54.25%
+======================================= ================
+
+Macros
+~~~~~~
+
+Data macro ``2w + k[0]`` holds word k of way w, so a load reads macros 0
+and 2 or macros 1 and 3, one per way. Those pairs face each other across a
+channel, so the way select of each pair sits between the two pin edges
+that it reads. The fakeram pins are all on the west edge, so the west
+macro of a pair is placed MY and the east one R0. Only R0 and MY are used,
+which keep the macros' M4 supply stripes east-west under the M5 straps.
+
+The four data macros form one band across the middle. The band's height
+splits the remaining height in proportion to the logic on either side:
+``bank_lines`` and ``bank_link`` go north, next to the L2 pins, and the
+request pipeline, miss queue, write buffer and tags go south, next to the
+request and return pins. Their areas put 52% of the logic south, so the
+band starts 38.88 um above the south edge.
+
+The two tag macros sit under the middle of the band, facing each other
+across a 4 um strip that holds the tag compare, halfway between the two
+way selects.
+
+============================== ====================== =====================
+macro                          place (um)             orientation
+============================== ====================== =====================
+data 0 (way 0, even words)     2.16, 38.88            MY
+data 2 (way 1, even words)     40.18, 38.88           R0
+data 1 (way 0, odd words)      60.91, 38.88           MY
+data 3 (way 1, odd words)      99.36, 38.88           R0
+tag, way 0                     42.34, 30.24           MY
+tag, way 1                     60.91, 30.24           R0
+============================== ====================== =====================
+
+Each channel between a pair is 21.3 um wide and holds the way select and
+the hold buffers on the macro inputs. The backs of the two pairs are 4 um
+apart. Rows stop 1.08 um from every macro (the keep-out). Macro x and y are
+snapped to 0.432 um and 2.16 um, so the pins fall on M4 tracks and the
+macros on the site and row grid.
+
+Pins
+~~~~
+
+All signal pins are on M5, at the die edge, on M5 tracks.
+
+* North: the 557 pins of the L2 link. Line buffer bit i takes fill bit i
+  and sends write-back bit i, so ``l2_rsp_data`` and ``l2_req_data``
+  interleave bit by bit, with the control and address pins in the middle.
+* South, west of the middle: ``rsp_*``, the slot requests, events,
+  ``flush_busy`` and ``scan_out``, which go west to the top's return and
+  request logic.
+* South, middle: ``clk``, 0.03 um from the middle of the edge (the nearest
+  track).
+* South, east of the middle: ``rst_n``, scan inputs, ``flush_start``,
+  ``slot_replay`` and the request fields, which come up from the crossbar
+  slice under the bank.
+
+Signals route on M1 to M6 and the supply pins are on M6, so the partition
+leaves M7 and above to the top.
+
+Power grid
+~~~~~~~~~~
+
+================= ========= ======== ======== =============================
+layer             width     pitch    offset   use
+================= ========= ======== ======== =============================
+M1, M2            0.018     0.54     0        row rails
+M5                0.12      5.4      0.3      straps north-south
+M6                0.288     5.4      0.513    straps east-west, supply pins
+================= ========= ======== ======== =============================
+
+The M5 straps that cross a macro take its M4 supply stripes down through
+V4, so every macro reaches the grid without a ring. The static drop limit
+of the partition is 1.0%, and it is judged after routing.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets follow from the top's paths that end or start at
+its pins. Each port delay is what the top spends outside the partition,
+counted from the mean clock arrival, so that the partition keeps the rest
+of the 1176 ps period less the 35 ps of setup uncertainty.
+
+The top's share was first estimated from its own path, with the
+platform's wire model (32 ohm/um and 0.17 fF/um) and repeaters every 60 um
+at SS, about 30 ps per segment, and then measured on the placed top. The
+request path to the far partition took 632 ps in the first placed top, so
+the request budget was raised from 600 ps to 700 ps. The partition captures
+these inputs in registers next to their pins, so the 441 ps left inside is
+ample.
+
+=================== ================================================ ========= ========= ==========
+ports               outside path at the top                          estimate  placed    budget
+=================== ================================================ ========= ========= ==========
+``req_*``,          crossbar select register at the west end, 360 um 300 ps    666 ps    700 ps in
+``slot_replay``,    of lane bus, 4:1 crossbar slice under the bank,
+``flush_start``     stub to the pin
+``rst_n``           reset synchronizer at the west end, 360 um and   280 ps    418 ps    400 ps in
+                    the reset fanout
+``rsp_*``, slot     360 um of return bus to the west end and the     270 ps    321 ps    600 ps out
+requests, events,   setup of the return register
+``flush_busy``
+``l2_*``            a straight M5 stub of 2 um to the top's pin,     592 ps    591 ps    600 ps
+                    plus the top's own 590 ps                                            each way
+``scan_*``          through the top to the tester                    --        --        600 ps
+=================== ================================================ ========= ========= ==========
+
+The placed figures are from the second top run, on the far partition
+(``u_bank3``), at SS. Every minimum delay is 0.
+
+``rst_n`` has its own, earlier budget because it also gates
+``l2_req_valid`` inside the partition, the one path that crosses the
+partition without a register. That path has 1141 - 400 - 600 = 141 ps
+inside, and took 137 ps in the placed partition, so the budget cannot
+grow without taking time from the L2 outputs. The top delivered the reset
+18 ps late, because the far partition's branch hangs at the end of the
+buffer tree that also resets the top's 3,891 flops. The whole path still
+met with 6.8 ps at the top. A reset branch of its own for the partitions
+will be needed once the clock tree adds skew.
+
+The constraints are ``flow/vmu_bank/func.sdc`` and ``shift.sdc``. The
+abstract of the partition is written from the functional SDC without
+drivers, because the timing model would count the driver's delay into
+every arc and the top adds its own.
+
+Top
+---
+
+Size
+~~~~
+
+The top is a rectangle as wide as the four partitions in a row and three
+channels:
+
+.. math::
+
+   W = 4S + 3c, \qquad H_{core} = (4S^2 + A_{cells} + A_{taps} + A_{TLB}) / (0.52\,W)
+
+The channel is planned at 4 um (12 um at most). It is widened to the first
+value that puts every partition origin on the M5 track pitch (48 nm), so
+that the top's north pins and the partition pins share tracks, and makes
+the die a whole number of sites wide (54 nm), because the partition row
+must fit in the core. The core spans the full width and leaves two rows at
+the north and south edges. The partitions sit 2 um below the north edge.
+``flow/gyor_vmu/floorplan.tcl`` computes both sizes from the synthesized
+netlist and the partition's LEF.
+
+======================================= ================
+item                                    top run
+======================================= ================
+cells after synthesis                   19,827
+flops, all swapped to SDFH              3,891
+clock gates                             20
+standard cells, scan flops in           3,118.8 um2
+taps (estimate)                         86.5 um2
+TLB macros (2 x 16.72 x 21.6)           722.3 um2
+partitions (4 x 118.26 x 118.26)        55,941.6 um2
+channel c                               4.14 um
+die W x H                               485.46 x 238.41 um
+utilization at the floorplan            TOP_FP_UTIL
+utilization after placement             TOP_PLACED_UTIL
+height under the partitions             118.15 um
+======================================= ================
+
+Floorplan
+~~~~~~~~~
+
+* The partitions are in instance order from west to east, all R0, at
+  x = k (S + c). The channels and the north margin hold no rows (the row
+  keep-out at the top is 2.16 um), so they carry wires only.
+* The request, return and crossbar logic form a band under the
+  partitions' south edges. Global placement pulls the request and return
+  logic to the west end, beside the ``seq_`` and ``rf_`` pins, and each
+  crossbar slice under its bank, where its partition's request pins are.
+* The TLB macros stack east of the west-end logic, both R0, so their pins
+  face west towards the micro-TLB and the TLB's own logic. The west end's
+  width is the area of its units at the placement density over the height
+  under the partitions (35.9 um in the top run).
+* Top signals use M1 to M7. Over a partition only M7 is free, and it runs
+  north-south, so every east-west net of the top runs under the
+  partitions. M8 and M9 carry power only.
+
+Pins
+~~~~
+
+* North, on M5: each L2 bit is found through its net at a partition pin
+  and placed on that pin's track, so it joins the partition by a straight
+  stub across the 2 um margin.
+* West, on M4, below partition 0: the beat-wide ``seq_`` fields nearest
+  the band, then lane 0 to lane 3 going south. Each lane has its mask,
+  ``rf_valid``, ``rf_fault`` and ``rf_tag`` bits, and then its
+  ``seq_elem`` and ``rf_data`` bits interleaved bit by bit, so that a
+  lane's index or store data and its load data sit side by side.
+* South, on M5: ``clk`` 1 um from the southwest corner with ``rst_n``
+  beside it, the page walker in the west third, ``pclk``, ``presetn`` and
+  APB in the middle third, and scan in the east third.
+
+Clock
+~~~~~
+
+The clock root is the ``clk`` pin at the southwest corner. The plan for the
+tree, built in a later stage, is a buffered trunk north along the west end
+to the band and east along it, then an H-tree with equal branches to the
+four partition clock pins, which are in the middle of each partition's
+south edge (x = k (S + c) + S/2). The top's own registers and the TLB
+macros hang on taps of the same level, delayed to match the far bank. Each
+partition has its own balanced tree from its pin. Up to placement the
+clocks are ideal.
+
+Power grid
+~~~~~~~~~~
+
+================= ========= ======== ======== ===================================
+layer             width     pitch    offset   use
+================= ========= ======== ======== ===================================
+M1, M2            0.018     0.54     0        row rails
+M5                0.12      5.4      0.3      straps north-south, top's own region
+M6                0.288     5.4      0.513    straps east-west, top's own region
+M7                0.544     10.8     2.0      straps north-south over everything
+M8                1.6       21.6     4.0      mesh east-west
+M9                1.6       21.6     4.0      mesh north-south, supply pins
+================= ========= ======== ======== ===================================
+
+The M7 straps drop onto the partitions' M6 supply pins through V6, 11
+straps over each partition. The V6 and V8 arrays are given cut pitches of
+80 nm and 114 nm, because the default arrays break the cut spacing of the
+rules. The TLB macros' M4 stripes are taken by the M5 straps that cross
+them. The platform gives M8 and M9 no resistance, so the later stages set
+them (8.4e-3 and 8.9e-3 ohm per square) before the drop analysis. The
+static drop limit of the top is 1.5%.
+
+Timing after placement
+----------------------
+
+Both levels are placed with the real clocks, scan flops, clock gates, 5%
+OCV (10% on the fakeram cells) and the full uncertainty, at SS and FF,
+with parasitics estimated from placement. The partition's abstract came
+from its placed database, one corner a session. Each level's report is
+``3_placed_timing.rpt`` beside its results.
+
+========= ========================= ========= ========= ==========
+level     corner                    WNS       TNS       hold WNS
+========= ========================= ========= ========= ==========
+vmu_bank  SS 0.63 V 100 C           -2.3 ps   -2.3 ps   8.9 ps
+vmu_bank  FF                        54.7 ps   0         -2.6 ps
+gyor_vmu  SS 0.63 V 100 C           TOP_SS
+gyor_vmu  FF                        TOP_FF
+========= ========================= ========= ========= ==========
+
+Hold is repaired after the clock tree, so the hold figures are shown only.
+
+The partition's worst path runs from ``u_pipe/dirty_set[1]`` through the
+line buffer match in ``u_lines``, the write buffer in ``u_store`` and back
+through ``u_pipe`` to ``u_miss/s5_pending``, about 35 cells. The partition's
+worst port path is ``rst_n`` to ``l2_req_valid`` at +3.4 ps.
+
+TOP_PATHS

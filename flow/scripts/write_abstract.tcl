@@ -1,0 +1,33 @@
+# Views of a placed level for the level above it: one corner a session,
+# and the SDC read without drivers.
+
+set corner $::env(ABSTRACT_CORNER)
+set design $::env(DESIGN_NAME)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# From a database with its tree, the port budgets count from the mean
+# arrival and the clocks are propagated.
+set tree_built [regexp {^[4-6]_} $::env(ABSTRACT_SOURCE)]
+set ::clock_tree_built $tree_built
+set ::bank_abstract 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model counts the clock from the port; the top adds its own tree.
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner -library_name ${design}_$corner \
+  $::env(RESULTS_DIR)/${design}_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+}
