@@ -66,10 +66,11 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=miss +seed=3",
-      "+test=translate +seed=4",
+      "+test=tlb +seed=4",
+      "+test=review2 +seed=12",
       "+test=modes +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=apb +seed=7",
+      "+test=reset_core +seed=6",
+      "+test=reset_apb +seed=7",
       "+test=random_start +seed=8 +verilator+rand+reset+2",
       "+test=models +seed=9",
       "+test=random +seed=10",

@@ -2,12 +2,12 @@ Gyor-VMU floorplan
 ==================
 
 The unit is built in two levels. The partition ``vmu_bank`` is placed and
-routed once and used four times at the top ``gyor_vmu``, in one row along
-the top's north edge. This note derives the sizes, the macro and pin
-placement, the clock and supply plans, and the partition's port budgets,
-and gives the figures of the runs that placed both levels. All sizes come
-from the flow's own scripts (``flow/``), which find every object by query
-in the database, so a change of RTL moves the numbers and not the method.
+routed once and used four times by the top ``gyor_vmu``, in one row along
+the top's north edge. Every size below is computed by the flow's own
+scripts (``flow/``) from the synthesized netlist, and every object is
+found by query, so a change of RTL moves the numbers and not the method.
+The figures are from placement run P5 (see Runs), unless a row says
+otherwise.
 
 Utilization is counted as the flow's CORE_UTILIZATION and signoff count it:
 standard cells with taps, plus macros, over the core area. At the top the
@@ -35,18 +35,18 @@ it. ``flow/vmu_bank/floorplan.tcl`` does this ahead of
 ``initialize_floorplan`` and writes its figures to ``floorplan_size.rpt``.
 
 ======================================= ================
-item                                    bank run
+item                                    run P5
 ======================================= ================
-cells after synthesis                   28,335
-flops, all swapped to SDFH              6,166
-clock gates (ICGx1, enable on scan_en)  37
-standard cells, scan flops in           4,364.2 um2
-taps (estimate)                         40.1 um2
+cells after synthesis                   27,551
+flops, all swapped to SDFH              5,769
+clock gates, test enable on scan_en     49
+standard cells, scan flops in           4,183.2 um2
+taps (estimate)                         39.4 um2
 macros (4 x 16.72 x 42, 2 x 14.63 x 6)  2,984.5 um2
-core side                               117.18 um
-die side S                              118.26 um
-utilization at the floorplan            54.12%
-utilization after placement             54.25%
+core side                               115.56 um
+die side S                              116.64 um
+utilization at the floorplan            54.29%
+utilization after placement             54.06%
 ======================================= ================
 
 Macros
@@ -63,8 +63,8 @@ The four data macros form one band across the middle. The band's height
 splits the remaining height in proportion to the logic on either side:
 ``bank_lines`` and ``bank_link`` go north, next to the L2 pins, and the
 request pipeline, miss queue, write buffer and tags go south, next to the
-request and return pins. Their areas put 52% of the logic south, so the
-band starts 38.88 um above the south edge.
+request and return pins. Their areas put 56% of the logic south, so the
+band starts 41.04 um above the south edge.
 
 The two tag macros sit under the middle of the band, facing each other
 across a 4 um strip that holds the tag compare, halfway between the two
@@ -73,15 +73,15 @@ way selects.
 ============================== ====================== =====================
 macro                          place (um)             orientation
 ============================== ====================== =====================
-data 0 (way 0, even words)     2.16, 38.88            MY
-data 2 (way 1, even words)     40.18, 38.88           R0
-data 1 (way 0, odd words)      60.91, 38.88           MY
-data 3 (way 1, odd words)      99.36, 38.88           R0
-tag, way 0                     42.34, 30.24           MY
-tag, way 1                     60.91, 30.24           R0
+data 0 (way 0, even words)     2.16, 41.04            MY
+data 2 (way 1, even words)     39.31, 41.04           R0
+data 1 (way 0, odd words)      60.48, 41.04           MY
+data 3 (way 1, odd words)      97.63, 41.04           R0
+tag, way 0                     41.47, 32.40           MY
+tag, way 1                     60.48, 32.40           R0
 ============================== ====================== =====================
 
-Each channel between a pair is 21.3 um wide and holds the way select and
+Each channel between a pair is 20.4 um wide and holds the way select and
 the hold buffers on the macro inputs. The backs of the two pairs are 4 um
 apart. Rows stop 1.08 um from every macro (the keep-out). Macro x and y are
 snapped to 0.432 um and 2.16 um, so the pins fall on M4 tracks and the
@@ -98,7 +98,7 @@ All signal pins are on M5, at the die edge, on M5 tracks.
 * South, west of the middle: ``rsp_*``, the slot requests, events,
   ``flush_busy`` and ``scan_out``, which go west to the top's return and
   request logic.
-* South, middle: ``clk``, 0.03 um from the middle of the edge (the nearest
+* South, middle: ``clk``, 0.04 um from the middle of the edge (the nearest
   track).
 * South, east of the middle: ``rst_n``, scan inputs, ``flush_start``,
   ``slot_replay`` and the request fields, which come up from the crossbar
@@ -133,39 +133,41 @@ of the 1176 ps period less the 35 ps of setup uncertainty.
 The top's share was first estimated from its own path, with the
 platform's wire model (32 ohm/um and 0.17 fF/um) and repeaters every 60 um
 at SS, about 30 ps per segment, and then measured on the placed top. The
-request path to the far partition took 632 ps in the first placed top, so
+request path to the far partition took 632 ps in run P3, so
 the request budget was raised from 600 ps to 700 ps. The partition captures
 these inputs in registers next to their pins, so the 441 ps left inside is
 ample.
 
-=================== ================================================ ========= ========= ==========
-ports               outside path at the top                          estimate  placed    budget
-=================== ================================================ ========= ========= ==========
-``req_*``,          crossbar select register at the west end, 360 um 300 ps    666 ps    700 ps in
-``slot_replay``,    of lane bus, 4:1 crossbar slice under the bank,
-``flush_start``     stub to the pin
-``rst_n``           reset synchronizer at the west end, 360 um and   280 ps    418 ps    400 ps in
-                    the reset fanout
-``rsp_*``, slot     360 um of return bus to the west end and the     270 ps    321 ps    600 ps out
-requests, events,   setup of the return register
-``flush_busy``
-``l2_*``            a straight M5 stub of 2 um to the top's pin,     592 ps    591 ps    600 ps
-                    plus the top's own 590 ps                                            each way
-``scan_*``          through the top to the tester                    --        --        600 ps
-=================== ================================================ ========= ========= ==========
+=========== =================================================== ========= ========= ===========
+group       outside path at the top                             estimate  placed    budget
+=========== =================================================== ========= ========= ===========
+request     crossbar select register at the west end, 360 um    300 ps    638 ps    700 ps in
+            of lane bus, 4:1 crossbar slice under the bank
+reset       reset synchronizer at the west end, 360 um and the  280 ps    354 ps    400 ps in
+            reset fanout
+return      360 um of return bus to the west end and the setup  270 ps    318 ps    600 ps out
+            of the return register
+L2 link     a straight M5 stub of 2 um to the top's pin, plus   592 ps    591 ps    600 ps
+            the top's own 590 ps                                                    each way
+scan        through the top to the tester                       --        --        600 ps
+=========== =================================================== ========= ========= ===========
 
-The placed figures are from the second top run, on the far partition
+The request group is ``req_*``, ``slot_replay`` and ``flush_start``, the
+reset group is ``rst_n``, and the return group is ``rsp_*``, the slot
+requests, the events and ``flush_busy``. The scan group also holds
+``scan_en`` and ``test_mode``.
+
+The placed figures are from run P5, on the far partition
 (``u_bank3``), at SS. Every minimum delay is 0.
 
 ``rst_n`` has its own, earlier budget because it also gates
 ``l2_req_valid`` inside the partition, the one path that crosses the
 partition without a register. That path has 1141 - 400 - 600 = 141 ps
-inside, and took 137 ps in the placed partition, so the budget cannot
-grow without taking time from the L2 outputs. The top delivered the reset
-18 ps late, because the far partition's branch hangs at the end of the
-buffer tree that also resets the top's 3,891 flops. The whole path still
-met with 6.8 ps at the top. A reset branch of its own for the partitions
-will be needed once the clock tree adds skew.
+inside, so the budget cannot grow without taking time from the L2
+outputs. Run P4 delivered the reset 18 ps late, with the far
+partition's branch at the end of the buffer tree that also resets the
+top's flops, so this input is the first to watch when the clock tree adds
+skew.
 
 The constraints are ``flow/vmu_bank/func.sdc`` and ``shift.sdc``. The
 abstract of the partition is written from the functional SDC without
@@ -195,20 +197,20 @@ the north and south edges. The partitions sit 2 um below the north edge.
 netlist and the partition's LEF.
 
 ======================================= ================
-item                                    top run
+item                                    run P5
 ======================================= ================
-cells after synthesis                   19,827
-flops, all swapped to SDFH              3,891
+cells after synthesis                   19,362
+flops, all swapped to SDFH              3,892
 clock gates                             20
-standard cells, scan flops in           3,118.8 um2
-taps (estimate)                         86.5 um2
+standard cells, scan flops in           3,084.5 um2
+taps (estimate)                         84.7 um2
 TLB macros (2 x 16.72 x 21.6)           722.3 um2
-partitions (4 x 118.26 x 118.26)        55,941.6 um2
-channel c                               4.14 um
-die W x H                               485.46 x 238.41 um
-utilization at the floorplan            TOP_FP_UTIL
-utilization after placement             TOP_PLACED_UTIL
-height under the partitions             118.15 um
+partitions (4 x 116.64 x 116.64)        54,419.6 um2
+channel c                               4.032 um
+die W x H                               478.656 x 235.44 um
+utilization at the floorplan            52.04%
+utilization after placement             52.08%
+height under the partitions             116.80 um
 ======================================= ================
 
 Floorplan
@@ -218,13 +220,19 @@ Floorplan
   x = k (S + c). The channels and the north margin hold no rows (the row
   keep-out at the top is 2.16 um), so they carry wires only.
 * The request, return and crossbar logic form a band under the
-  partitions' south edges. Global placement pulls the request and return
-  logic to the west end, beside the ``seq_`` and ``rf_`` pins, and each
-  crossbar slice under its bank, where its partition's request pins are.
+  partitions' south edges. Placement keeps the request and return logic
+  at the west end, beside the ``seq_`` and ``rf_`` pins, without help
+  (their cells' mean x was 17 um and 32 um in run P5).
+* The crossbar slices need help. Left free, all four sat at the west end
+  (mean x 97 um in run P5), because a slice has four lane buses in and
+  one bank bus out, and the far bank's request then ran its 360 um after
+  the slice. Each slice is now held in a 10.8 um strip under its own
+  partition (an inclusive region), found through the nets that reach the
+  partition's request pins.
 * The TLB macros stack east of the west-end logic, both R0, so their pins
   face west towards the micro-TLB and the TLB's own logic. The west end's
   width is the area of its units at the placement density over the height
-  under the partitions (35.9 um in the top run).
+  under the partitions (36.3 um in run P5).
 * Top signals use M1 to M7. Over a partition only M7 is free, and it runs
   north-south, so every east-west net of the top runs under the
   partitions. M8 and M9 carry power only.
@@ -270,8 +278,8 @@ M8                1.6       21.6     4.0      mesh east-west
 M9                1.6       21.6     4.0      mesh north-south, supply pins
 ================= ========= ======== ======== ===================================
 
-The M7 straps drop onto the partitions' M6 supply pins through V6, 11
-straps over each partition. The V6 and V8 arrays are given cut pitches of
+The M7 straps drop onto the partitions' M6 supply pins through V6, about
+eleven straps of each net over each partition. The V6 and V8 arrays are given cut pitches of
 80 nm and 114 nm, because the default arrays break the cut spacing of the
 rules. The TLB macros' M4 stripes are taken by the M5 straps that cross
 them. The platform gives M8 and M9 no resistance, so the later stages set
@@ -283,24 +291,83 @@ Timing after placement
 
 Both levels are placed with the real clocks, scan flops, clock gates, 5%
 OCV (10% on the fakeram cells) and the full uncertainty, at SS and FF,
-with parasitics estimated from placement. The partition's abstract came
-from its placed database, one corner a session. Each level's report is
+with parasitics estimated from placement. Each level's report is
 ``3_placed_timing.rpt`` beside its results.
+
+The partition's abstract is written from its database after a first clock
+tree (the flow's tree, then the SDC read again and repair), one corner a
+session. An abstract of the placed database (runs P2 to P4) was
+wrong: the clock-gated nets are unbuffered there, so the model gave the
+clock pin 828 fF and 767 ps of insertion, and the top, timing with ideal
+clocks, took 756 ps off every partition output.
 
 ========= ========================= ========= ========= ==========
 level     corner                    WNS       TNS       hold WNS
 ========= ========================= ========= ========= ==========
-vmu_bank  SS 0.63 V 100 C           -2.3 ps   -2.3 ps   8.9 ps
-vmu_bank  FF                        54.7 ps   0         -2.6 ps
-gyor_vmu  SS 0.63 V 100 C           TOP_SS
-gyor_vmu  FF                        TOP_FF
+vmu_bank  SS 0.63 V 100 C           -7.8 ps   -11.6 ps  9.0 ps
+vmu_bank  FF 0.77 V 25 C            51.5 ps   0         -2.6 ps
+gyor_vmu  SS 0.63 V 100 C           27.1 ps   0         10.3 ps
+gyor_vmu  FF 0.77 V 25 C            225.4 ps  0         -8.9 ps
 ========= ========================= ========= ========= ==========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
+SLVT is 13.7% of the partition's cells and none of the top's.
 
-The partition's worst path runs from ``u_pipe/dirty_set[1]`` through the
-line buffer match in ``u_lines``, the write buffer in ``u_store`` and back
-through ``u_pipe`` to ``u_miss/s5_pending``, about 35 cells. The partition's
-worst port path is ``rst_n`` to ``l2_req_valid`` at +3.4 ps.
+The worst paths at SS:
 
-TOP_PATHS
+========= ================================= ================================== =========
+level     start                             end                                slack
+========= ================================= ================================== =========
+vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[6]``               -7.8 ps
+vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[5]``               -3.2 ps
+vmu_bank  ``rst_n``                         ``l2_req_valid``                   0.3 ps
+vmu_bank  ``u_miss/rp_index[1]``            ``g_data[1].u_data/u_ram/wd_in``   6.1 ps
+gyor_vmu  ``u_reset/u_core_sync/q``         ``ptw_req_valid``                  27.1 ps
+gyor_vmu  ``seq_stride[3]``                 ``u_request/owed_add[0]``          69.7 ps
+gyor_vmu  ``u_reset/u_core_sync/q``         ``l2_req_valid[3]``                73.5 ps
+gyor_vmu  ``u_agu/beat_va[143]``            ``u_request/owed_base[0]``         134.5 ps
+========= ================================= ================================== =========
+
+The partition's worst paths start at the dirty bits in ``u_pipe`` and run
+through the line buffer match in ``u_lines``, the write buffer in
+``u_store``, the miss queue in ``u_miss`` and back into ``u_lines``, 29
+cells in one cycle. The top's worst paths are the reset gating of the transfer outputs
+and the slot count in ``u_request``, which is formed from the beat's
+fields in the acceptance cycle.
+
+Runs
+----
+
+Each run placed the partition, wrote its abstract and placed the top, as
+``make top-place`` does. Slack is the worst setup slack at SS.
+
+==== ============================================================ ========== ==========
+run  change                                                       vmu_bank   gyor_vmu
+==== ============================================================ ========== ==========
+P1   first placement of the RTL, ``rst_n`` in the request budget  -174.9 ps  not run
+     (600 ps)
+P2   ``rst_n`` budget 400 ps                                      -2.3 ps    -121.2 ps
+P3   L2 nets kept free of port buffers at the top                 -2.3 ps    +5.7 ps
+P4   request budget 700 ps, newer RTL                             -2.3 ps    +3.0 ps
+P5   scan inputs left open, abstract from the partition's first   -7.8 ps    +27.1 ps
+     tree, newer RTL
+==== ============================================================ ========== ==========
+
+* P1 failed on ``rst_n`` to ``l2_req_valid``, a path through the partition
+  that had 600 ps outside at each end. ``rst_n`` got its own budget.
+* P2 failed at the top on every L2 bit (TNS -1838.7 ps). The flow had put
+  a port buffer on each L2 pin, and with no rows in the north margin the
+  buffers sat under the partitions, so each 2 um stub became a 240 um
+  detour. The L2 nets are now ``dont_touch`` before global placement.
+* P3 measured the request path to ``u_bank3`` at 632 ps against its
+  600 ps budget.
+* P4's first tree of the partition asked for hold buffers on 8,816
+  endpoints and stopped at the buffer limit (RSZ-0060). The scan inputs
+  had been looped back to each flop's own output until the chains are
+  stitched, which gave every flop a hold check. They are now left open.
+  P4's top also used the wrong abstract described above, so its top slack
+  was optimistic.
+
+The partition's tree in P5 is the flow's stock tree and has 237 ps of
+skew and -256 ps of setup slack after its repair. It serves the abstract
+only, and the clock tree stage proper will replace it.

@@ -257,6 +257,8 @@ high.
 * L2 must perform each bank's requests in the order sent, so a read after a
   write of the same line returns the written data.
 * At most ``LINE_BUFFERS`` (4) reads of one bank are outstanding.
+* A core reset resets the far end too, which drops a write whose second beat
+  it has not received.
 
 Page walker
 -----------

@@ -150,6 +150,10 @@ scan_in          in    4      scan chain inputs
 scan_out         out   4      scan chain outputs
 ================ ===== ====== ===========================================================
 
+The bank does not know its own number, so it drives the two low bits of
+``l2_req_addr`` (PA[7:6]) as zero and the top replaces them with the bank
+number at its ports.
+
 A replayed load's result appears on ``rsp_`` in the same cycle as a hit
 issued at the token's issue cycle would, so ``vmu_return`` treats the two
 alike.
@@ -192,8 +196,47 @@ access reads two macros, one per way, and the way select picks one.
   it from the pipeline and the write buffer, and those write-buffer entries
   are dropped in the same cycle, so no store to the old line survives into
   the new one.
-* Flush walks every set and way, writes back dirty lines through a line
-  buffer, and clears the valid bits.
+* Flush walks every set and way, two cycles a way, writes back dirty lines
+  through a line buffer, and clears the valid bits. It waits at a way that
+  a line buffer holds. A new ``flush_start`` restarts the walk, and
+  ``flush_busy`` stays high until the last write-back has been sent.
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of :doc:`models` forced these rules, and the RTL follows
+them:
+
+* The dirty bit is set when a store hits, not when its word drains. The
+  write-back decision reads it in the cycle after the victim is chosen, so
+  it sees a store that hit in the same cycle.
+* A line buffer holds its set until the second write beat of its victim
+  has been sent. A miss on that set in the meantime queues and does not
+  allocate.
+* Line buffers use the link in allocation order. The two write beats are
+  sent back to back, and a buffer's write goes before its read.
+* Every miss takes a miss-queue entry, the one that allocates included. A
+  line stops being pending at the end of the cycle in which its last queued
+  element leaves cycle 5.
+* A store that hits while the write buffer is full joins the miss queue and
+  replays when there is room. It counts as a hit.
+* ``work_req`` rises once macro work has waited two cycles behind elements,
+  and while the write buffer is full.
+* The victim pointer of a set moves to the other way whenever a valid line
+  is evicted.
+* ``slot_replay`` never comes with ``req_valid``. An assertion in the bank
+  checks it.
+
+Hold margin
+~~~~~~~~~~~
+
+``hold_req`` must rise while the miss queue still has room for every
+element that can reach the bank before the request stage stops issuing.
+When the free count drops below ``HOLD_MARGIN``, two elements are already
+inside the bank (the input register and the element being presented), one
+more is at the issue stage, two arrive while ``hold_req`` reaches the
+``seq_ready`` register, and up to six issue cycles are already owed. That is
+11 elements, so ``HOLD_MARGIN`` is 12 with ``MISS_ENTRIES`` of 16.
 
 Clocks and resets
 -----------------

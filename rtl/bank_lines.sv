@@ -447,6 +447,16 @@ module bank_lines
   end
 
   // CHECKS
+  // The checks start after the first reset, because the state is random
+  // before it. The flop drives only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A response beat is only expected by a line buffer whose read is out.
   logic rsp_expected;
 
@@ -460,7 +470,7 @@ module bank_lines
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && l2_rsp_valid) begin
+    if (rst_n && reset_seen && l2_rsp_valid) begin
       assert (rsp_expected);
     end
   end

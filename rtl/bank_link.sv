@@ -244,8 +244,18 @@ module bank_link
   assign l2_req_valid = req_valid && rst_n;
 
   // CHECKS
+  // The checks start after the first reset, because the state is random
+  // before it. The flop drives only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(l2_req_credit && !send && credits == CW'(L2_CREDITS)));
       assert (!(push_valid && order_count == (BW + 1)'(LB)));
     end

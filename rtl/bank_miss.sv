@@ -404,8 +404,18 @@ module bank_miss
   end
 
   // CHECKS
+  // The checks start after the first reset, because the state is random
+  // before it. The flop drives only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(s5_enqueue && !free_any));
       assert (!(s5_fail && !s5_hit && q_state[s5_index] == HEAD_LINE));
     end

@@ -425,8 +425,18 @@ module bank_pipe
   end
 
   // CHECKS
+  // The checks start after the first reset, because the state is random
+  // before it. The flop drives only assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid && in_slot));
     end
   end

@@ -269,7 +269,7 @@ module gyor_vmu
     .conflict(conflict)
   );
 
-  // physical address: PA[39:8] and PA[5:0]; PA[7:6] is the bank
+  // physical address less the bank bits
   logic [LANES-1:0][PA_BITS-9:0] issue_addr_hi;
   logic [LANES-1:0][5:0] issue_addr_lo;
 

@@ -85,8 +85,8 @@ module vmu_apb
   assign unused_wdata = ^apb_pwdata[31:3];
 
   // APB SIDE
-  // pready is a register, set in the setup phase for a no-wait access and
-  // when the acknowledge returns for a counter read. A transfer whose setup
+  // apb_pready is a register, set in the setup phase for a no-wait access
+  // and when the acknowledge returns for a counter read. A transfer whose setup
   // phase came while the synchronized presetn was still low is decoded in its
   // access phase instead, so the first access after a reset is not lost.
   logic started;
@@ -125,7 +125,7 @@ module vmu_apb
       end else if (start) begin
         apb_pready <= 1'b1;
         apb_pslverr <= !(at_ctrl | at_status);
-        apb_prdata <= {29'd0, 2'b00, at_ctrl ? count_enable : (at_status & flush_pending)};
+        apb_prdata <= {31'd0, at_ctrl ? count_enable : (at_status & flush_pending)};
       end
 
       if (read_wait && (ack_apb == read_toggle)) begin

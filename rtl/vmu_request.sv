@@ -123,9 +123,9 @@ module vmu_request
   // OWED ISSUE CYCLES
   // The count runs to the end of the issue schedule, gap included: an entry
   // made now issues two cycles later at the earliest, so it starts counting
-  // from at least 1. The n of an entry is added one cycle late, from
-  // registers, so that the paths from the sequencer's inputs end in the small
-  // n register and in seq_ready.
+  // from at least 1. The n of an entry is added one cycle late, from its
+  // registered same-bank flags, so that the paths from the sequencer's inputs
+  // end in those flags and in seq_ready.
   logic ready_q;
   logic token_now;                 // this cycle's queue entry is a slot token
   logic token_queued;
@@ -134,9 +134,13 @@ module vmu_request
   logic enq_beat;
   logic [3:0] owed_base;           // count without the last entry's n
   logic [2:0] owed_add;            // n of the last entry
+  logic last_token;
+  logic last_beat;
+  logic last_conflict;
+  logic last_triple;
+  logic last_quad;
   logic [3:0] owed;
   logic [3:0] owed_after;          // after this cycle's issue
-  logic [2:0] enq_n;
   logic low_one;
   logic low_two;
   logic left_low;                  // the count this cycle leaves is at most 2
@@ -150,18 +154,18 @@ module vmu_request
   assign low_two = owed_after <= 4'd2;
 
   always_comb begin
-    if (token_now) begin
-      enq_n = 3'd1;
-    end else if (!enq_beat) begin
-      enq_n = 3'd0;
-    end else if (beat_quad) begin
-      enq_n = 3'd4;
-    end else if (beat_triple) begin
-      enq_n = 3'd3;
-    end else if (beat_conflict) begin
-      enq_n = 3'd2;
+    if (last_token) begin
+      owed_add = 3'd1;
+    end else if (!last_beat) begin
+      owed_add = 3'd0;
+    end else if (last_quad) begin
+      owed_add = 3'd4;
+    end else if (last_triple) begin
+      owed_add = 3'd3;
+    end else if (last_conflict) begin
+      owed_add = 3'd2;
     end else begin
-      enq_n = 3'd1;
+      owed_add = 3'd1;
     end
   end
 
@@ -182,12 +186,20 @@ module vmu_request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_base <= '0;
-      owed_add <= '0;
+      last_token <= 1'b0;
+      last_beat <= 1'b0;
+      last_conflict <= 1'b0;
+      last_triple <= 1'b0;
+      last_quad <= 1'b0;
       token_now <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       owed_base <= ((token_now | enq_beat) && (owed_after == 4'd0)) ? 4'd1 : owed_after;
-      owed_add <= enq_n;
+      last_token <= token_now;
+      last_beat <= enq_beat;
+      last_conflict <= beat_conflict;
+      last_triple <= beat_triple;
+      last_quad <= beat_quad;
       token_now <= token_next;
       ready_q <= left_low & !token_next;
     end

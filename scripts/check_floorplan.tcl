@@ -328,16 +328,34 @@ if { $level == "vmu_bank" } {
   side_item walker ptw_* south
   side_item apb apb_* south
 
-  # Each L2 pin straight above the partition pin on its net.
+  # Each L2 pin straight above the partition pin on its net, or, for a bit
+  # that the top drives itself, above the pin that it stands for (bit i of
+  # partition k is bit W k + i).
+  set l2_widths [dict create]
+  foreach bterm [$block getBTerms] {
+    if { [regexp {^(l2_[a-z_]+)(\[\d+\])?$} [$bterm getName] -> base] } {
+      dict incr l2_widths $base
+    }
+  }
   set crooked {}
   foreach bterm [$block getBTerms] {
-    if { ![string match l2_* [$bterm getName]] } {
+    if { ![regexp {^(l2_[a-z_]+)(?:\[(\d+)\])?$} [$bterm getName] -> base index] } {
       continue
     }
     set x [lindex [dict get $pins [$bterm getName]] 2]
     set partition_x ""
     foreach iterm [[$bterm getNet] getITerms] {
       if { [[[$iterm getInst] getMaster] getName] == "vmu_bank" } {
+        set box [$iterm getBBox]
+        set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      }
+    }
+    if { $partition_x == "" } {
+      set width [expr { [dict get $l2_widths $base] / [llength $partitions] }]
+      set bank [lindex $partitions [expr { $index / $width }] 1]
+      set pin_name [expr { $width > 1 ? "$base\[[expr { $index % $width }]\]" : $base }]
+      set iterm [$bank findITerm $pin_name]
+      if { $iterm != "NULL" } {
         set box [$iterm getBBox]
         set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
       }

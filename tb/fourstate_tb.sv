@@ -91,6 +91,8 @@ module fourstate_tb;
   endtask
 
   integer lane;
+  integer returns = 0;
+  integer requests = 0;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -105,6 +107,10 @@ module fourstate_tb;
           report("l2_req_write, id or addr");
       end
       if (ptw_req_valid === 1'b1 && ^ptw_req_vpn === 1'bx) report("ptw_req_vpn");
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        if (rf_valid[lane] === 1'b1) returns = returns + 1;
+        if (l2_req_valid[lane] === 1'b1) requests = requests + 1;
+      end
     end
   end
 
@@ -269,7 +275,8 @@ module fourstate_tb;
     repeat (300) @(posedge clk);
 
     if (errors == 0) begin
-      $display("FOURSTATE PASS: no control output was unknown in %0d cycles after reset", cycle);
+      $display("FOURSTATE PASS: no control output was unknown in %0d cycles after reset (%0d returns, %0d L2 request beats)",
+               cycle, returns, requests);
       $finish;
     end
     $display("FOURSTATE FAIL: %0d unknown control outputs", errors);

@@ -1125,7 +1125,7 @@ module gyor_vmu_tb;
   endtask
 
   // MISSES, FILLS AND EVICTIONS
-  task automatic review_eviction();
+  task automatic evict_buffered_store();
     // Lines of one set in bank 0: VA[11:8] = 12 and VPN[1:0] = 2.
     int candidates [$] = '{18, 22, 26, 30, 34};
     logic [38:0] target = line_va(10, 48);
@@ -1166,7 +1166,7 @@ module gyor_vmu_tb;
     end
   endtask
 
-  task automatic review_two_replays();
+  task automatic replay_two_banks();
     int pairs [6][2] = '{'{52, 53}, '{54, 55}, '{56, 57}, '{58, 59}, '{61, 60}, '{63, 62}};
     /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++) begin
@@ -1260,9 +1260,41 @@ module gyor_vmu_tb;
     quiesce();
     check_counters_now("after the evictions");
 
-    review_eviction();
-    review_two_replays();
     check_counters_now("miss");
+  endtask
+
+  // CASES OF THE SECOND READING OF THE PLAN
+  task automatic test_review2();
+    boot();
+    set_count_en(1);
+    hit_first = 0;
+    hit_pages = 4;
+    hit_lines = 48;
+    warm(0, 4, 48);
+
+    // a buffered store to a line that is replaced while its word macros are busy
+    evict_buffered_store();
+
+    // replays for one lane from two banks
+    replay_two_banks();
+
+    // a micro-TLB miss ahead of two hit beats, the second with four elements in bank 0
+    ptw_delay_min = 25;
+    ptw_delay_max = 25;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      logic [38:0] fresh = line_va(44 + k, urange(0, 47)) + 39'(8 * urange(0, 7));
+      beat_t beats [$];
+      quiesce();
+      beats.push_back(k % 2 == 0 ? word_beat(0, fresh) : around(fresh, k));
+      beats.push_back(hit_beat());
+      beats.push_back(new_beat(0, 0, 3, 4'hF, line_va(urange(0, 3), 4 * urange(0, 11))));
+      send_checked(beats, "beats behind a translation miss");
+      hit_stream(80, 0, 1);
+    end
+    ptw_delay_min = 4;
+    ptw_delay_max = 30;
+    check_counters_now("review2");
   endtask
 
   // TRANSLATION AND FAULTS
@@ -1325,25 +1357,6 @@ module gyor_vmu_tb;
     end
     quiesce();
     check_counters_now("after faults");
-
-    // a micro-TLB miss ahead of two hit beats, the second with four elements in bank 0
-    ptw_delay_min = 25;
-    ptw_delay_max = 25;
-    /*verilator unroll_disable*/
-    for (int k = 0; k < 4; k++) begin
-      logic [38:0] fresh = line_va(44 + k, urange(0, 47)) + 39'(8 * urange(0, 7));
-      beat_t beats [$];
-      quiesce();
-      beats.push_back(k % 2 == 0 ? word_beat(0, fresh) : around(fresh, k));
-      beats.push_back(hit_beat());
-      beats.push_back(new_beat(0, 0, 3, 4'hF, line_va(urange(0, 3), 4 * urange(0, 11))));
-      send_checked(beats, "beats behind a translation miss");
-      hit_stream(80, 0, 1);
-    end
-    ptw_delay_min = 4;
-    ptw_delay_max = 30;
-    quiesce();
-    check_counters_now("after translation stalls");
 
     // an invalidate while a walk is outstanding, with the page table changed
     begin
@@ -2113,13 +2126,14 @@ module gyor_vmu_tb;
       "workload": test_workload();
       "latency": test_latency();
       "miss": test_miss();
-      "translate": test_translate();
+      "tlb": test_translate();
       "modes": test_modes();
-      "core_reset": test_core_reset();
-      "apb": test_apb();
+      "reset_core": test_core_reset();
+      "reset_apb": test_apb();
       "random_start": test_random_start();
       "random": test_random();
       "models": test_models();
+      "review2": test_review2();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -27,22 +27,38 @@ foreach bank $banks {
 # NORTH: L2 PINS STRAIGHT ABOVE THE PARTITION PINS
 # Each top L2 bit is found through its net at a partition pin, and takes
 # that pin's track, so the connection is one M5 stub across the margin.
+# A bit that the top drives itself (the bank number in the line address)
+# takes the track of the partition pin that it stands for: bit i of
+# partition k is bit W k + i of the top's bus.
+set l2_widths [dict create]
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(l2_[a-z_]+)(\[\d+\])?$} [$bterm getName] -> base] } {
+    dict incr l2_widths $base
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { ![string match l2_* $name] } {
+  if { ![regexp {^(l2_[a-z_]+)(?:\[(\d+)\])?$} $name -> base index] } {
     continue
   }
-  set partition_pin ""
+  set bank ""
+  set mterm ""
   foreach iterm [[$bterm getNet] getITerms] {
     if { [[[$iterm getInst] getMaster] getName] == "vmu_bank" } {
-      set partition_pin $iterm
+      set bank [$iterm getInst]
+      set mterm [$iterm getMTerm]
     }
   }
-  if { $partition_pin == "" } {
-    utl::error FLW 932 "$name reaches no partition pin"
+  if { $bank == "" } {
+    set width [expr { [dict get $l2_widths $base] / [llength $banks] }]
+    set bank [lindex $banks [expr { $index / $width }]]
+    set pin_name [expr { $width > 1 ? "$base\[[expr { $index % $width }]\]" : $base }]
+    set mterm [[$bank getMaster] findMTerm $pin_name]
+    if { $mterm == "NULL" } {
+      utl::error FLW 932 "$name stands for no pin of [$bank getName]"
+    }
   }
-  set bank [$partition_pin getInst]
-  set shape [lindex [[lindex [[$partition_pin getMTerm] getMPins] 0] getGeometry] 0]
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
   set pin_x [expr { ([$shape xMin] + [$shape xMax]) / 2.0 / $dbu }]
   set bank_x [expr { [lindex [$bank getOrigin] 0] / double($dbu) }]
   place_pin_at $name north [expr { $bank_x + $pin_x }] [[$shape getTechLayer] getName]
