@@ -186,7 +186,10 @@ Acceptance
 ~~~~~~~~~~
 
 ``seq_ready`` is a register output. After a beat with n elements in one bank
-is accepted, ``seq_ready`` is low for the next n-1 cycles. With every beat
+is accepted, ``seq_ready`` is low for the next n-1 cycles. A store beat of
+elements narrower than 64 bits owes 2n cycles instead, and ``seq_ready`` is
+low for the next 2n-1 cycles, because each narrow store needs a free macro
+cycle in its bank to drain its merged word. With every beat
 conflict-free (n = 1) and every element a hit, ``seq_ready`` stays high,
 and the unit returns four elements a cycle. Conflict-free 64-bit store hits
 are also accepted every cycle. ``seq_ready`` may also be low:

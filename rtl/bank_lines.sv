@@ -449,7 +449,9 @@ module bank_lines
   // CHECKS
   // The checks start after the first reset, because the state is random
   // before it. The flop drives only assertions, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -133,7 +133,10 @@ module vmu_request
   logic accept;
   logic enq_beat;
   logic [3:0] owed_base;           // count without the last entry's n
-  logic [2:0] owed_add;            // n of the last entry
+  logic [3:0] owed_add;            // issue cycles of the last entry
+  logic [2:0] last_n;
+  logic narrow;
+  logic last_narrow;
   logic last_token;
   logic last_beat;
   logic last_conflict;
@@ -148,33 +151,40 @@ module vmu_request
   assign seq_ready = ready_q & rst_n;
   assign accept = seq_valid & seq_ready;
   assign enq_beat = accept & beat_any;
-  assign owed = owed_base + {1'b0, owed_add};
+  assign owed = owed_base + owed_add;
   assign owed_after = owed - {3'b000, (owed != 4'd0) & !issue_stall};
   assign low_one = owed_after <= 4'd1;
   assign low_two = owed_after <= 4'd2;
 
   always_comb begin
     if (last_token) begin
-      owed_add = 3'd1;
+      last_n = 3'd1;
     end else if (!last_beat) begin
-      owed_add = 3'd0;
+      last_n = 3'd0;
     end else if (last_quad) begin
-      owed_add = 3'd4;
+      last_n = 3'd4;
     end else if (last_triple) begin
-      owed_add = 3'd3;
+      last_n = 3'd3;
     end else if (last_conflict) begin
-      owed_add = 3'd2;
+      last_n = 3'd2;
     end else begin
-      owed_add = 3'd1;
+      last_n = 3'd1;
     end
   end
+
+  // A store narrower than 64 bits reads its word to merge, which keeps the
+  // write buffer from draining into that macro pair. Such a beat owes 2n
+  // issue cycles, so each bank gets one free cycle for every narrow store it
+  // takes, and its write buffer cannot fill.
+  assign narrow = seq_store & (seq_size != 2'd3);
+  assign owed_add = last_narrow ? {last_n, 1'b0} : {1'b0, last_n};
 
   // A token cycle has seq_ready low, so a token never meets an accepted beat.
   always_comb begin
     if (token_now) begin
       left_low = low_one;
     end else if (enq_beat) begin
-      left_low = low_one & !beat_conflict;
+      left_low = low_one & !beat_conflict & !narrow;
     end else begin
       left_low = low_two;
     end
@@ -189,6 +199,7 @@ module vmu_request
       last_token <= 1'b0;
       last_beat <= 1'b0;
       last_conflict <= 1'b0;
+      last_narrow <= 1'b0;
       last_triple <= 1'b0;
       last_quad <= 1'b0;
       token_now <= 1'b0;
@@ -198,6 +209,7 @@ module vmu_request
       last_token <= token_now;
       last_beat <= enq_beat;
       last_conflict <= beat_conflict;
+      last_narrow <= narrow;
       last_triple <= beat_triple;
       last_quad <= beat_quad;
       token_now <= token_next;

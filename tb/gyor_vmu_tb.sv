@@ -645,7 +645,7 @@ module gyor_vmu_tb;
     end
     if (seq_valid && seq_ready === 1'b1) begin
       accept(seq_beat, cycle);
-      ready_low_until = cycle + beat_n(seq_beat) - 1;
+      ready_low_until = cycle + beat_cycles(seq_beat) - 1;
       if (record_accepts) begin
         accept_cycle.push_back(cycle);
       end
@@ -882,7 +882,8 @@ module gyor_vmu_tb;
 
   // COMMON STEPS
 
-  // Sends beats back to back and checks that each is taken exactly n cycles after the one before.
+  // Sends beats back to back and checks that each is taken exactly as many cycles after the one
+  // before as that one owes.
   task automatic send_checked(beat_t beats [$], string what);
     int late = 0;
     accept_cycle.delete();
@@ -900,10 +901,10 @@ module gyor_vmu_tb;
     /*verilator unroll_disable*/
     for (int k = 1; k < beats.size(); k++) begin
       longint gap = accept_cycle[k] - accept_cycle[k - 1];
-      if (gap != longint'(beat_n(beats[k - 1]))) begin
+      if (gap != longint'(beat_cycles(beats[k - 1]))) begin
         late++;
         if (late <= 3) begin
-          fail($sformatf("%s: beat %0d taken %0d cycles after a beat with n = %0d", what, k, gap, beat_n(beats[k - 1])));
+          fail($sformatf("%s: beat %0d taken %0d cycles after a beat owing %0d issue cycles", what, k, gap, beat_cycles(beats[k - 1])));
         end
       end
     end

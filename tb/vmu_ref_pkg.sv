@@ -266,6 +266,15 @@ package vmu_ref_pkg;
     return n;
   endfunction
 
+  // Issue cycles that a beat owes: a store narrower than 64 bits counts twice.
+  function automatic int beat_cycles(beat_t b);
+    int n = beat_n(b);
+    if (b.store && b.size != 2'd3) begin
+      n = 2 * n;
+    end
+    return n;
+  endfunction
+
   // MODEL SETTINGS AND OBSERVATIONS
   int l2_delay_min [4] = '{8, 8, 8, 8};
   int l2_delay_max [4] = '{40, 40, 40, 40};
