@@ -136,3 +136,15 @@ ci-flow: $(BANK_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/vmu_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/gyor_vmu.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory check-bank
+
+# ==============================================================================
+# CI
+# Each own check runs once on a bad input too, and must fail there.
+.PHONY: ci fourstate fourstate-bad
+fourstate:
+	scripts/fourstate.sh
+
+fourstate-bad:
+	if scripts/fourstate.sh -D SKIP_RESET; then echo "fourstate passed without a reset"; exit 1; fi
+
+ci: lint fourstate fourstate-bad bench ci-flow

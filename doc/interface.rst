@@ -7,7 +7,7 @@ translates the element addresses, serves them from a 32 KiB two-way,
 physically tagged, write-back buffer in four banks, and returns load data on
 the register file's 256-bit write port. Each bank has its own credit-based
 link to L2. This page gives what is seen at the ports and registers. The
-implementation is in the plan (:doc:`plan`).
+implementation is in the plan (the Gyor-VMU plan).
 
 Conventions
 -----------
@@ -155,6 +155,10 @@ its lane with ``rf_fault`` set and ``rf_data`` zero, in the cycle in which
 it would have returned as a hit. Translations, faults included, are held in
 the TLBs until an invalidate or a core reset.
 
+The micro-TLB fills invalid entries first and then replaces in first-in,
+first-out order, so up to 16 pages used since the last invalidate all stay
+in it.
+
 Returns
 ~~~~~~~
 
@@ -177,7 +181,10 @@ active elements of a beat in one bank (1 to 4).
   cycle ``7 + n``, at most 11.
 * This holds for every such beat that is not queued behind a translation
   miss, whatever misses other beats have.
-* A faulting element counts in n and r like any other.
+* A faulting element counts in n and r like any other, and returns in
+  cycle ``8 + r`` whenever the pages of its beat are in the micro-TLB, even
+  if other elements of the beat miss in the buffer.
+* A beat with no active element is accepted and returns nothing.
 * A load element that misses returns later, in a cycle that the unit
   chooses. The latency of a miss is not bounded by this interface, but
   every element returns.
@@ -293,6 +300,8 @@ offset   name           access description
 * An access to any other offset, or a write to a read-only register,
   completes with ``apb_pslverr`` high and changes nothing. Its read data is
   zero.
+* HIT_COUNT and MISS_COUNT count hits and misses in the buffer, whether or
+  not the page was in the micro-TLB.
 * The counters are 32 bits and wrap. They count only while COUNT_EN, as
   seen in the core domain, is 1. A replayed element is not counted again,
   and a faulting element is counted by none of them. Each counter read takes
@@ -300,6 +309,10 @@ offset   name           access description
 * FLUSH_BUSY is 1 from the write of FLUSH until every bank has written back
   and invalidated every line. A core reset ends the flush.
 * TLB_INV empties the micro-TLB and the TLB.
+* A FLUSH written while FLUSH_BUSY is 1 is ignored.
+* Offsets that are not a multiple of 4 count as unmapped.
+* An access whose setup phase falls within three ``pclk`` edges after
+  ``presetn`` rises may take wait states.
 
 Resets
 ------
@@ -317,9 +330,10 @@ presetn     6 ``pclk`` cycles and 6 ``clk``  CTRL, the APB handshake on both sid
 * ``rst_n`` must reset the sequencer, the register file's port, the far end
   of every L2 link and the page walker with the unit, so that no transfer is
   in flight across it. Data held in the buffer is lost.
-* While the core is in reset, ``seq_ready``, ``rf_valid``, ``l2_req_valid``
-  and ``ptw_req_valid`` are low, and the inputs of those interfaces are
-  ignored. ``seq_ready`` rises no later than the fourth rising edge of
+* The core is in reset from the third rising edge of ``clk`` after
+  ``rst_n`` falls, because of the synchronizer. From then on ``seq_ready``,
+  ``rf_valid``, ``l2_req_valid`` and ``ptw_req_valid`` are low, and the
+  inputs of those interfaces are ignored. ``seq_ready`` rises no later than the fourth rising edge of
   ``clk`` after ``rst_n`` rises.
 * ``rst_n`` alone leaves CTRL unchanged. APB accesses continue during it.
   A counter read completes with the snapshot taken before the reset, and a

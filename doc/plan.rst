@@ -9,7 +9,7 @@ write-back buffer with 64-byte lines. Its data sits in four
 ``fakeram_256x64`` macros, and its tags in two ``fakeram7_64x28`` macros.
 The TLB at the top uses two ``fakeram7_128x64`` macros. The withdrawn
 256x128 macro is used nowhere. The ports and registers are specified in
-:doc:`interface`.
+the Gyor-VMU interface.
 
 Units
 -----
@@ -77,6 +77,18 @@ a translation stall the count stays above 2 until the beats queued behind
 the miss and their retries have issued, so a beat accepted after the stall
 again sees the hit timing.
 
+The count runs to the end of the issue schedule, the two-cycle gap from
+acceptance included: an entry made in a cycle sets the count to the larger
+of 1 and the count left after that cycle's issue, plus its own issue cycles.
+Those are added a cycle late, from registered same-bank flags, so that the
+paths from the sequencer's inputs end in the flags and in ``seq_ready``.
+Slot tokens made while a bank holds are made only in cycles in which a beat
+could have been accepted. The queue therefore never holds more than three
+entries, at most two of them beats. A store beat narrower than 64 bits owes
+2n issue cycles, because each narrow store reads its word to merge and so
+keeps the write buffer from draining into that macro pair. The extra cycles
+give its bank one free cycle for each narrow store.
+
 The count uses n of the beat being accepted, which is why the bank bits and
 the same-bank count are formed from the low 8 address bits in the
 acceptance cycle, ahead of the ``seq_ready`` register.
@@ -111,6 +123,9 @@ cycle is a token.
 A bank that is sent no element in a cycle may use that cycle's macros for
 work that returns nothing, token or not.
 
+A bank's ``replay_req`` lags the grants by a cycle, so a bank can receive
+``slot_replay`` with nothing left to replay. It ignores such a grant.
+
 Partition interface
 -------------------
 
@@ -143,7 +158,7 @@ evt_hit          out   1      a first access hit
 evt_miss         out   1      a first access missed
 flush_start      in    1      one-cycle pulse: write back and invalidate every line
 flush_busy       out   1      the flush is in progress
-l2_*             both  --     the bank's own L2 link, as in :doc:`interface`
+l2_*             both  --     the bank's own L2 link, as in the Gyor-VMU interface
 scan_en          in    1      scan shift enable
 test_mode        in    1      scan test mode
 scan_in          in    4      scan chain inputs
@@ -204,7 +219,7 @@ access reads two macros, one per way, and the way select picks one.
 Rules fixed by the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Murphi models of :doc:`models` forced these rules, and the RTL follows
+The Murphi models of the Gyor-VMU protocol models forced these rules, and the RTL follows
 them:
 
 * The dirty bit is set when a store hits, not when its word drains. The
@@ -271,5 +286,5 @@ Crossings between ``clk`` and ``pclk``:
 
 The handshake and snapshot flops are reset by ``presetn`` (through the
 synchronizer of its clock), so a core reset does not disturb a read. The
-minimum reset lengths in :doc:`interface` cover two synchronizer stages and
+minimum reset lengths in the Gyor-VMU interface cover two synchronizer stages and
 the round trip of one toggle in each direction.
