@@ -128,7 +128,7 @@ model:
 
 .PHONY: bench
 bench:
-	signoff run signoff/gyor_vmu.toml --only lock,design,bench
+	signoff run signoff/gyor_vmu.toml --only lock,design,bench,mutants
 	signoff run signoff/vmu_bank.toml --only lock,design,bench
 
 .PHONY: ci-flow
@@ -148,3 +148,16 @@ fourstate-bad:
 	if scripts/fourstate.sh -D SKIP_RESET; then echo "fourstate passed without a reset"; exit 1; fi
 
 ci: lint fourstate fourstate-bad bench ci-flow
+
+# ==============================================================================
+# PICTURE
+# The README's layout picture, from the placed top.
+ASAP7_LEF := $(BUILD)/platform/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(BANK_RESULTS)/vmu_bank.lef
+
+.PHONY: picture
+picture: $(TOP_RESULTS)/3_place.odb
+	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(BUILD)/gyor_vmu_placed.def" | openroad -no_init -exit
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/gyor_vmu_placed.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/gyor_vmu_placed.png -rd width=900 -rd height=450

@@ -159,8 +159,8 @@ The micro-TLB fills invalid entries first and then replaces in first-in,
 first-out order, so up to 16 pages used since the last invalidate all stay
 in it. A micro-TLB miss looks up the TLB (set VPN[6:0], two ways) and walks
 only when that misses. The TLB fills an invalid way of the set first, and
-otherwise the way that the set's victim bit names. The bit flips after each
-fill. A walk's result fills both TLBs.
+otherwise the way that the set's victim bit names. After each fill the bit
+names the other way from the one just filled. A walk's result fills both TLBs.
 
 Returns
 ~~~~~~~
@@ -267,8 +267,8 @@ high.
 * A read's response is two beats with the request's id, bytes 0 to 31
   first, with ``l2_rsp_last`` high on the second. Beats of responses with
   different ids may interleave. Responses are never refused.
-* A bank writes a line back only when an element stored to it since it was
-  filled.
+* A bank writes a line back only when an element was stored to it since it
+  was last filled, and each write-back needs its own such store.
 * L2 must perform each bank's requests in the order sent, so a read after a
   write of the same line returns the written data.
 * At most ``LINE_BUFFERS`` (4) reads of one bank are outstanding.

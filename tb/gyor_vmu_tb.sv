@@ -2122,6 +2122,152 @@ module gyor_vmu_tb;
     end
   endtask
 
+  // SWEEP
+  // Walks of the TLB are predicted from its replacement: set VPN[6:0], two
+  // ways, an invalid way first, else the set's victim bit, which then names
+  // the other way. The micro-TLB replaces its 16 entries first-in first-out.
+  logic [26:0] sweep_utlb [$];
+  bit sweep_valid [2][128];
+  logic [19:0] sweep_tag [2][128];
+  bit sweep_victim [128];
+  longint sweep_walks [$];
+
+  function automatic void sweep_touch(logic [26:0] vpn);
+    int set = int'(vpn[6:0]);
+    int way;
+    foreach (sweep_utlb[k]) begin
+      if (sweep_utlb[k] == vpn) begin
+        return;
+      end
+    end
+    if (sweep_utlb.size() == UTLB_PAGES) begin
+      void'(sweep_utlb.pop_front());
+    end
+    sweep_utlb.push_back(vpn);
+    for (int w = 0; w < 2; w++) begin
+      if (sweep_valid[w][set] && sweep_tag[w][set] == vpn[26:7]) begin
+        return;
+      end
+    end
+    sweep_walks.push_back(longint'(vpn));
+    way = !sweep_valid[0][set] ? 0 : (!sweep_valid[1][set] ? 1 : int'(sweep_victim[set]));
+    sweep_valid[way][set] = 1;
+    sweep_tag[way][set] = vpn[26:7];
+    sweep_victim[set] = !1'(way);
+  endfunction
+
+  function automatic logic [38:0] sweep_va(logic [26:0] vpn, int line, int word = 0);
+    return {vpn, 6'(line), 3'(word), 3'd0};
+  endfunction
+
+  task automatic sweep_access(logic [26:0] vpn);
+    sweep_touch(vpn);
+    push(word_beat(0, sweep_va(vpn, urange(0, 63))));
+  endtask
+
+  // Pages of one group cover every set of every bank once: 4 pages with
+  // VPN[1:0] 0 to 3, 16 beats each of one element per bank.
+  task automatic sweep_group(int group, bit store);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 4; p++) begin
+      logic [26:0] vpn = {11'h1B3, 8'(group), 4'h0, 2'd0, 2'(p)};
+      /*verilator unroll_disable*/
+      for (int q = 0; q < 16; q++) begin
+        push(new_beat(store, 1, 3, 4'b1111, sweep_va(vpn, 4 * q, urange(0, 7)), 39'd64));
+      end
+    end
+    drain();
+    quiesce();
+  endtask
+
+  task automatic sweep_misses(int group0, bit store0, int group1, bit store1, string where);
+    logic [31:0] hit0;
+    logic [31:0] miss0;
+    logic [31:0] conflict0;
+    logic [31:0] hit1;
+    logic [31:0] miss1;
+    logic [31:0] conflict1;
+    read_counters(hit0, miss0, conflict0);
+    sweep_group(group0, store0);
+    sweep_group(group1, store1);
+    read_counters(hit1, miss1, conflict1);
+    if (hit1 != hit0 || miss1 - miss0 != 32'd512) begin
+      fail($sformatf("%s: %0d hits and %0d misses after the flush, expected 0 and 512", where, hit1 - hit0, miss1 - miss0));
+    end
+  endtask
+
+  task automatic test_sweep();
+    logic [26:0] fillers [16];
+    logic [26:0] same_set [5];
+    int order [] = '{0, 1, 2, 3, 2, 1, 0, 3, 4, 2, 0, 1, 4, 3, 3, 0, 2, 4, 1, 1, 2};
+    boot();
+    set_count_en(1);
+    ptw_ready_percent = 80;
+
+    // TLB replacement
+    sweep_utlb.delete();
+    sweep_walks.delete();
+    walk_log.delete();
+    foreach (sweep_victim[s]) begin
+      sweep_victim[s] = 0;
+      sweep_valid[0][s] = 0;
+      sweep_valid[1][s] = 0;
+    end
+    foreach (fillers[k]) begin
+      fillers[k] = {11'h1A6, 8'h00, 4'h2, 4'(k)};
+    end
+    foreach (same_set[k]) begin
+      same_set[k] = {11'h1A5 ^ 11'(k << 3), 8'(k), 4'h0, 4'h3};
+    end
+    /*verilator unroll_disable*/
+    foreach (order[k]) begin
+      sweep_access(same_set[order[k]]);
+      /*verilator unroll_disable*/
+      foreach (fillers[f]) begin
+        sweep_access(fillers[(f + k) % 16]);
+      end
+    end
+    drain();
+    quiesce();
+    if (walk_log.size() != sweep_walks.size()) begin
+      fail($sformatf("tlb sweep: %0d walks, expected %0d", walk_log.size(), sweep_walks.size()));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < walk_log.size() && k < sweep_walks.size(); k++) begin
+      if (walk_log[k] != sweep_walks[k]) begin
+        fail($sformatf("tlb sweep: walk %0d is of vpn %h, expected %h", k, walk_log[k], sweep_walks[k]));
+        break;
+      end
+    end
+    note($sformatf("tlb sweep: %0d walks", walk_log.size()));
+
+    // flushes over clean and dirty lines in both ways of every set
+    flush_all(1);
+    quiesce();
+    sweep_group(0, 0);
+    sweep_group(1, 1);
+    flush_all(1);
+    quiesce();
+    sweep_misses(0, 1, 1, 0, "first flush");
+    flush_all(1);
+    quiesce();
+    sweep_misses(0, 0, 1, 0, "second flush");
+    flush_all(1);
+    quiesce();
+
+    // two lines of one bank queued at once, four elements each
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 32; k++) begin
+      logic [26:0] vpn = {11'h1B3, 8'(2 + k % 2), 4'h0, 2'd0, 2'(k / 8)};
+      int line = 4 * (k % 16) + (k % 4);
+      push(new_beat(0, 0, 3, 4'b1111, sweep_va(vpn, line)));
+      push(new_beat(k % 3 == 0, 0, 3, 4'b1111, sweep_va(vpn, (line + 16) % 64)));
+      push_idle(urange(0, 30));
+    end
+    drain();
+    quiesce();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2135,6 +2281,7 @@ module gyor_vmu_tb;
       "random": test_random();
       "models": test_models();
       "review2": test_review2();
+      "sweep": test_sweep();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -121,6 +121,10 @@ module vmu_l2_link
           end else begin
             l2_written(longint'(req_addr), {req_data, half_data}, BANK);
             l2_writes[longint'(req_addr)]++;
+            // Each write-back needs a store that hit since the line's last fill.
+            if (l2_writes[longint'(req_addr)] > (store_count.exists(longint'(req_addr)) ? store_count[longint'(req_addr)] : 0)) begin
+              fail($sformatf("bank %0d wrote back line %h, which no store dirtied since its fill", BANK, req_addr));
+            end
           end
           half = 0;
         end else if (req_write) begin

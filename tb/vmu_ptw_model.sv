@@ -86,6 +86,7 @@ module vmu_ptw_model
           entry = page_entry(req_vpn, pt_version);
           due = now + draw(ptw_delay_min, ptw_delay_max);
           walk_count[longint'(req_vpn)]++;
+          walk_log.push_back(longint'(req_vpn));
           walks++;
         end else begin
           waiting = 1;

@@ -297,6 +297,8 @@ package vmu_ref_pkg;
   int unsigned walks = 0;
   bit page_ever [longint];
   bit line_ever [longint];
+  int store_count [longint];    // store elements accepted to each line
+  longint walk_log [$];         // walked VPNs in order
 
   function automatic bit page_line_used(longint line);
     return line_ever.exists(line);
@@ -522,6 +524,9 @@ package vmu_ref_pkg;
         page_ever[longint'(e[i].vpn)] = 1;
         if (!e[i].fault) begin
           line_ever[longint'(e[i].pa[39:6])] = 1;
+        end
+        if (!e[i].fault && b.store) begin
+          store_count[longint'(e[i].pa[39:6])]++;
         end
         pages.vpn[pages.count] = e[i].vpn;
         pages.count++;

@@ -5,3 +5,5 @@ repair_timing_helper -setup -skip_last_gasp
 estimate_parasitics -placement
 report_tns
 report_wns
+
+source $::env(FLOW_SCRIPTS)/region_members.tcl
