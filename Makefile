@@ -129,7 +129,7 @@ model:
 .PHONY: bench
 bench:
 	signoff run signoff/gyor_vmu.toml --only lock,design,bench,mutants
-	signoff run signoff/vmu_bank.toml --only lock,design,bench
+	signoff run signoff/vmu_bank.toml --only lock,design,bench,mutants
 
 .PHONY: ci-flow
 ci-flow: $(BANK_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v

@@ -6,7 +6,7 @@ routed once and used four times by the top ``gyor_vmu``, in one row along
 the top's north edge. Every size below is computed by the flow's own
 scripts (``flow/``) from the synthesized netlist, and every object is
 found by query, so a change of RTL moves the numbers and not the method.
-The figures are from placement run P5 (see Runs), unless a row says
+The figures are from placement run P7 (see Runs), unless a row says
 otherwise.
 
 Utilization is counted as the flow's CORE_UTILIZATION and signoff count it:
@@ -35,18 +35,18 @@ it. ``flow/vmu_bank/floorplan.tcl`` does this ahead of
 ``initialize_floorplan`` and writes its figures to ``floorplan_size.rpt``.
 
 ======================================= ================
-item                                    run P5
+item                                    run P7
 ======================================= ================
-cells after synthesis                   27,551
-flops, all swapped to SDFH              5,769
+cells after synthesis                   27,047
+flops, all swapped to SDFH              5,927
 clock gates, test enable on scan_en     49
-standard cells, scan flops in           4,183.2 um2
-taps (estimate)                         39.4 um2
+standard cells, scan flops in           4,194.5 um2
+taps (estimate)                         39.5 um2
 macros (4 x 16.72 x 42, 2 x 14.63 x 6)  2,984.5 um2
-core side                               115.56 um
-die side S                              116.64 um
-utilization at the floorplan            54.29%
-utilization after placement             54.06%
+core side                               115.83 um
+die side S                              116.91 um
+utilization at the floorplan            54.12%
+utilization after placement             53.66%
 ======================================= ================
 
 Macros
@@ -98,7 +98,7 @@ All signal pins are on M5, at the die edge, on M5 tracks.
 * South, west of the middle: ``rsp_*``, the slot requests, events,
   ``flush_busy`` and ``scan_out``, which go west to the top's return and
   request logic.
-* South, middle: ``clk``, 0.04 um from the middle of the edge (the nearest
+* South, middle: ``clk``, 0.03 um from the middle of the edge (the nearest
   track).
 * South, east of the middle: ``rst_n``, scan inputs, ``flush_start``,
   ``slot_replay`` and the request fields, which come up from the crossbar
@@ -136,16 +136,17 @@ at SS, about 30 ps per segment, and then measured on the placed top. The
 request path to the far partition took 632 ps in run P3, so
 the request budget was raised from 600 ps to 700 ps. The partition captures
 these inputs in registers next to their pins, so the 441 ps left inside is
-ample.
+ample. With the crossbar's issue registers held at the west end (run P7)
+the path takes 678 ps, so only 22 ps of the budget are left.
 
 =========== =================================================== ========= ========= ===========
 group       outside path at the top                             estimate  placed    budget
 =========== =================================================== ========= ========= ===========
-request     crossbar select register at the west end, 360 um    300 ps    638 ps    700 ps in
+request     crossbar select register at the west end, 360 um    300 ps    678 ps    700 ps in
             of lane bus, 4:1 crossbar slice under the bank
-reset       reset synchronizer at the west end, 360 um and the  280 ps    354 ps    400 ps in
+reset       reset synchronizer at the west end, 360 um and the  280 ps    365 ps    400 ps in
             reset fanout
-return      360 um of return bus to the west end and the setup  270 ps    318 ps    600 ps out
+return      360 um of return bus to the west end and the setup  270 ps    362 ps    600 ps out
             of the return register
 L2 link     a straight M5 stub of 2 um to the top's pin, plus   592 ps    591 ps    600 ps
             the top's own 590 ps                                                    each way
@@ -157,7 +158,7 @@ reset group is ``rst_n``, and the return group is ``rsp_*``, the slot
 requests, the events and ``flush_busy``. The scan group also holds
 ``scan_en`` and ``test_mode``.
 
-The placed figures are from run P5, on the far partition
+The placed figures are from run P7, on the far partition
 (``u_bank3``), at SS. Every minimum delay is 0.
 
 ``rst_n`` has its own, earlier budget because it also gates
@@ -197,20 +198,20 @@ the north and south edges. The partitions sit 2 um below the north edge.
 netlist and the partition's LEF.
 
 ======================================= ================
-item                                    run P5
+item                                    run P7
 ======================================= ================
-cells after synthesis                   19,362
-flops, all swapped to SDFH              3,892
+cells after synthesis                   19,819
+flops, all swapped to SDFH              3,895
 clock gates                             20
-standard cells, scan flops in           3,084.5 um2
-taps (estimate)                         84.7 um2
+standard cells, scan flops in           3,120.4 um2
+taps (estimate)                         85.0 um2
 TLB macros (2 x 16.72 x 21.6)           722.3 um2
-partitions (4 x 116.64 x 116.64)        54,419.6 um2
-channel c                               4.032 um
-die W x H                               478.656 x 235.44 um
-utilization at the floorplan            52.04%
-utilization after placement             52.08%
-height under the partitions             116.80 um
+partitions (4 x 116.91 x 116.91)        54,671.8 um2
+channel c                               4.050 um
+die W x H                               479.790 x 235.98 um
+utilization at the floorplan            52.05%
+utilization after placement             52.27%
+height under the partitions             117.07 um
 ======================================= ================
 
 Floorplan
@@ -220,19 +221,22 @@ Floorplan
   x = k (S + c). The channels and the north margin hold no rows (the row
   keep-out at the top is 2.16 um), so they carry wires only.
 * The request, return and crossbar logic form a band under the
-  partitions' south edges. Placement keeps the request and return logic
-  at the west end, beside the ``seq_`` and ``rf_`` pins, without help
-  (their cells' mean x was 17 um and 32 um in run P5).
-* The crossbar slices need help. Left free, all four sat at the west end
-  (mean x 97 um in run P5), because a slice has four lane buses in and
-  one bank bus out, and the far bank's request then ran its 360 um after
-  the slice. Each slice is now held in a 10.8 um strip under its own
-  partition (an inclusive region), found through the nets that reach the
-  partition's request pins.
-* The TLB macros stack east of the west-end logic, both R0, so their pins
-  face west towards the micro-TLB and the TLB's own logic. The west end's
-  width is the area of its units at the placement density over the height
-  under the partitions (36.3 um in run P5).
+  partitions' south edges. The request queue, address generation,
+  micro-TLB, arbiter, the crossbar's issue registers, the return and the
+  TLB's logic are held at the west end, in an inclusive region as wide as
+  their area needs at half density (54.9 um in run P7), below the slice
+  strips. Left free in run P6, the micro-TLB drifted to a mean x of 191 um,
+  far from its TLB macros, and the top grew by 6,400 repair cells.
+* Each bank's crossbar slice is held in a 10.8 um strip under its own
+  partition, found through the nets that reach the partition's request
+  pins. Left free in run P5, all four slices sat at the west end (mean x
+  97 um), because a slice has four lane buses in and one bank bus out,
+  and the far bank's request then ran its 360 um after the slice.
+* Repair buffers join no region, and legalization could not move the ones
+  that landed inside the west end (333 cells failed in run P7's first
+  try). Before legalization, every repair cell inside a region joins it.
+* The TLB macros stack just east of the west end, both R0, so their pins
+  face west towards the micro-TLB and the TLB's own logic.
 * Top signals use M1 to M7. Over a partition only M7 is free, and it runs
   north-south, so every east-west net of the top runs under the
   partitions. M8 and M9 carry power only.
@@ -304,36 +308,34 @@ clocks, took 756 ps off every partition output.
 ========= ========================= ========= ========= ==========
 level     corner                    WNS       TNS       hold WNS
 ========= ========================= ========= ========= ==========
-vmu_bank  SS 0.63 V 100 C           -7.8 ps   -11.6 ps  9.0 ps
-vmu_bank  FF 0.77 V 25 C            51.5 ps   0         -2.6 ps
-gyor_vmu  SS 0.63 V 100 C           27.1 ps   0         10.3 ps
-gyor_vmu  FF 0.77 V 25 C            225.4 ps  0         -8.9 ps
+vmu_bank  SS 0.63 V 100 C           6.9 ps    0         8.9 ps
+vmu_bank  FF 0.77 V 25 C            54.0 ps   0         -2.5 ps
+gyor_vmu  SS 0.63 V 100 C           -21.7 ps  -77.7 ps  10.6 ps
+gyor_vmu  FF 0.77 V 25 C            173.5 ps  0         -18.5 ps
 ========= ========================= ========= ========= ==========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
-SLVT is 13.7% of the partition's cells and none of the top's.
+SLVT is 16.2% of the partition's placed cells and 0.6% of the top's.
 
 The worst paths at SS:
 
 ========= ================================= ================================== =========
 level     start                             end                                slack
 ========= ================================= ================================== =========
-vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[6]``               -7.8 ps
-vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[5]``               -3.2 ps
-vmu_bank  ``rst_n``                         ``l2_req_valid``                   0.3 ps
-vmu_bank  ``u_miss/rp_index[1]``            ``g_data[1].u_data/u_ram/wd_in``   6.1 ps
-gyor_vmu  ``u_reset/u_core_sync/q``         ``ptw_req_valid``                  27.1 ps
-gyor_vmu  ``seq_stride[3]``                 ``u_request/owed_add[0]``          69.7 ps
-gyor_vmu  ``u_reset/u_core_sync/q``         ``l2_req_valid[3]``                73.5 ps
-gyor_vmu  ``u_agu/beat_va[143]``            ``u_request/owed_base[0]``         134.5 ps
+vmu_bank  ``rst_n``                         ``l2_req_valid``                   6.9 ps
+vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[6]``               10.6 ps
+vmu_bank  ``u_pipe/dirty_set[0]``           ``u_lines/state[8]``               11.5 ps
+gyor_vmu  ``u_agu/beat_va[28]``             ``u_request/token_now``            -21.7 ps
+gyor_vmu  ``u_agu/beat_va[28]``             ``u_request/ready_q``              -15.6 ps
+gyor_vmu  ``u_agu/beat_va[147]``            ``u_agu/beat_misalign[1]``         -10.7 ps
 ========= ================================= ================================== =========
 
-The partition's worst paths start at the dirty bits in ``u_pipe`` and run
-through the line buffer match in ``u_lines``, the write buffer in
-``u_store``, the miss queue in ``u_miss`` and back into ``u_lines``, 29
-cells in one cycle. The top's worst paths are the reset gating of the transfer outputs
-and the slot count in ``u_request``, which is formed from the beat's
-fields in the acceptance cycle.
+The partition's worst register paths start at the dirty bits in
+``u_pipe`` and run through the line buffer match in ``u_lines``, the
+write buffer in ``u_store`` and the miss queue in ``u_miss`` back into
+``u_lines``, 26 cells in one cycle. The top's worst paths run from the
+address generation into the slot count and ``seq_ready`` of
+``u_request`` (22 cells), and into the misalignment check.
 
 Runs
 ----
@@ -351,6 +353,8 @@ P3   L2 nets kept free of port buffers at the top                 -2.3 ps    +5.
 P4   request budget 700 ps, newer RTL                             -2.3 ps    +3.0 ps
 P5   scan inputs left open, abstract from the partition's first   -7.8 ps    +27.1 ps
      tree, newer RTL
+P6   crossbar slices under their partitions, newer RTL            +6.6 ps    -0.1 ps
+P7   west-end region, repair cells join regions, newer RTL        +6.9 ps    -21.7 ps
 ==== ============================================================ ========== ==========
 
 * P1 failed on ``rst_n`` to ``l2_req_valid``, a path through the partition
@@ -367,7 +371,11 @@ P5   scan inputs left open, abstract from the partition's first   -7.8 ps    +27
   stitched, which gave every flop a hold check. They are now left open.
   P4's top also used the wrong abstract described above, so its top slack
   was optimistic.
+* P6 put the slices under their partitions, but the rest of the top's
+  logic followed them east and the top placed 26,453 cells. P7 holds the
+  west end and placed 21,988 cells, with its worst paths inside the west
+  end.
 
-The partition's tree in P5 is the flow's stock tree and has 237 ps of
-skew and -256 ps of setup slack after its repair. It serves the abstract
+The partition's tree in P7 is the flow's stock tree and has 261 ps of
+skew and -219 ps of setup slack after its repair. It serves the abstract
 only, and the clock tree stage proper will replace it.

@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run placed the partition, wrote its abstract and placed the top
+(``make top-place``). Slack is the worst at SS with 5% OCV and 35 ps of
+uncertainty, from each level's placed timing report. Overflow and DRC
+count belong to routing, which no run has reached yet. Area is the
+standard-cell area with scan flops, before placement repair.
+
+==== ======== ========= ========== ========== ========= ======== ===== ===========
+run  level    stage     WNS        TNS        hold WNS  overflow DRC   area (um2)
+==== ======== ========= ========== ========== ========= ======== ===== ===========
+P1   vmu_bank placement -174.9 ps  not kept   not kept  --       --    not kept
+P2   vmu_bank placement -2.3 ps    -2.3 ps    8.9 ps    --       --    not kept
+P2   gyor_vmu placement -121.2 ps  -1838.7 ps not kept  --       --    not kept
+P3   gyor_vmu placement +5.7 ps    0          not kept  --       --    not kept
+P4   gyor_vmu placement +3.0 ps    0          not kept  --       --    not kept
+P5   vmu_bank placement -7.8 ps    -11.6 ps   9.0 ps    --       --    4,183.2
+P5   gyor_vmu placement +27.1 ps   0          10.3 ps   --       --    3,084.5
+==== ======== ========= ========== ========== ========= ======== ===== ===========
+
+Hold is repaired after the clock tree, so the hold figures are shown only.
+The records of P1 to P5 are in ``placement.rst``.
