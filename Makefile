@@ -17,7 +17,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL := $(wildcard rtl/*.sv)
 PLATFORM_STAMP := $(BUILD)/platform/asap7/config.mk
 COMMON_FLOW := flow/common.mk flow/synth.tcl $(PLATFORM_STAMP)
-SCAN_SWAP := flow/scripts/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/floorplan_size.tcl \
+  flow/scripts/pin_rows.tcl flow/scripts/macro_rows.tcl
+PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/region_members.tcl
 
 # ==============================================================================
 # PLATFORM
@@ -31,10 +33,9 @@ $(PLATFORM_STAMP): flow/setup_platform.sh
 # PARTITION
 BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vmu_bank/config.mk WORK_HOME=$(BUILD)/vmu_bank
 BANK_RESULTS := $(BUILD)/vmu_bank/results/asap7/vmu_bank/base
-BANK_LOGS := $(BUILD)/vmu_bank/logs/asap7/vmu_bank/base
 BANK_SDC := flow/vmu_bank/func.sdc flow/vmu_bank/shift.sdc
 BANK_FLOORPLAN := flow/vmu_bank/floorplan.tcl flow/vmu_bank/pins.tcl \
-  flow/vmu_bank/macros.tcl flow/vmu_bank/pdn.tcl $(SCAN_SWAP) flow/scripts/floorplan_size.tcl
+  flow/vmu_bank/macros.tcl flow/vmu_bank/pdn.tcl $(FLOORPLAN_SCRIPTS)
 
 .PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-abstract
 bank-synth: $(BANK_RESULTS)/1_synth.odb
@@ -57,7 +58,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_FLOORPLAN)
 $(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb
 	$(BANK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
 	$(BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(BANK) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
 
@@ -80,7 +81,7 @@ TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gyor_vmu/config.mk WORK_HOME=$(BUILD)
 TOP_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/base
 TOP_SDC := flow/gyor_vmu/func.sdc flow/gyor_vmu/shift.sdc
 TOP_FLOORPLAN := flow/gyor_vmu/floorplan.tcl flow/gyor_vmu/pins.tcl \
-  flow/gyor_vmu/macros.tcl flow/gyor_vmu/pdn.tcl $(SCAN_SWAP) flow/scripts/floorplan_size.tcl
+  flow/gyor_vmu/macros.tcl flow/gyor_vmu/pdn.tcl $(FLOORPLAN_SCRIPTS)
 BANK_VIEWS := $(BANK_RESULTS)/vmu_bank.lef $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib
 
 .PHONY: top-synth top-floorplan top-place
@@ -101,7 +102,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/gyor_vmu/place.tcl
 	$(TOP) BANK_VIEWS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/place_repair.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
 	$(TOP) BANK_VIEWS=1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TOP) BANK_VIEWS=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
 	$(MAKE) --no-print-directory check-top
@@ -110,9 +111,17 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb flow/scripts/place_r
 # CHECKS
 CHECK_FLOORPLAN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-.PHONY: check-bank check-top
+.PHONY: check-bank check-bank-bad check-top
 check-bank:
 	LEVEL=vmu_bank PLACED_DB=$(BANK_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
+
+check-bank-bad: $(BANK_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(BUILD)/check_bad
+	cp $(BANK_RESULTS)/2_floorplan.odb $(BUILD)/check_bad/
+	IN_DB=$(BANK_RESULTS)/3_3_place_gp.odb OUT_DB=$(BUILD)/check_bad/3_3_place_gp.odb \
+	  openroad -no_init -no_splash -exit flow/scripts/misplace_pin.tcl
+	if LEVEL=vmu_bank PLACED_DB=$(BUILD)/check_bad/3_3_place_gp.odb $(CHECK_FLOORPLAN); then \
+	  echo "the floorplan check passed a misplaced pin"; exit 1; fi
 
 check-top:
 	LEVEL=gyor_vmu PLACED_DB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
@@ -135,7 +144,7 @@ bench:
 ci-flow: $(BANK_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/vmu_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/gyor_vmu.toml --early $(TOP_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory check-bank
+	$(MAKE) --no-print-directory check-bank check-bank-bad
 
 # ==============================================================================
 # CI

@@ -62,7 +62,7 @@
       "+test=reset_apb +seed=7",
       "+test=random_start +seed=8 +verilator+rand+reset+2",
       "+test=models +seed=9",
-      "+test=random +seed=10",
+      "+test=sweep +seed=10",
       "+test=random +seed=11"
     ]
   },

@@ -246,7 +246,10 @@ Pins
 
 * North, on M5: each L2 bit is found through its net at a partition pin
   and placed on that pin's track, so it joins the partition by a straight
-  stub across the 2 um margin.
+  stub across the 2 um margin. The two low bits of each partition's line
+  address are the bank number, driven by the top, and take the tracks of
+  the partition pins that they stand for (bit i of partition k is bit
+  W k + i of the top's bus).
 * West, on M4, below partition 0: the beat-wide ``seq_`` fields nearest
   the band, then lane 0 to lane 3 going south. Each lane has its mask,
   ``rf_valid``, ``rf_fault`` and ``rf_tag`` bits, and then its
@@ -283,9 +286,9 @@ M9                1.6       21.6     4.0      mesh north-south, supply pins
 ================= ========= ======== ======== ===================================
 
 The M7 straps drop onto the partitions' M6 supply pins through V6, about
-eleven straps of each net over each partition. The V6 and V8 arrays are given cut pitches of
-80 nm and 114 nm, because the default arrays break the cut spacing of the
-rules. The TLB macros' M4 stripes are taken by the M5 straps that cross
+eleven straps of each net over each partition. The V6 and V8 arrays are
+given cut pitches of 80 nm and 114 nm, because the default arrays break
+the cut spacing of the rules. The TLB macros' M4 stripes are taken by the M5 straps that cross
 them. The platform gives M8 and M9 no resistance, so the later stages set
 them (8.4e-3 and 8.9e-3 ohm per square) before the drop analysis. The
 static drop limit of the top is 1.5%.

@@ -2,7 +2,7 @@
 package vmu_pkg;
 
   // SIZING
-  parameter int LINE_BUFFERS = 4;     // fill/evict line buffers per bank, 2 to 6
+  parameter int LINE_BUFFERS = 2;     // fill/evict line buffers per bank, 2 to 6
   parameter int MISS_ENTRIES = 16;    // miss-queue elements per bank
   parameter int HOLD_MARGIN = 12;     // free miss-queue entries below which a bank asks to hold issue
   parameter int STORE_ENTRIES = 4;    // write-buffer words per bank

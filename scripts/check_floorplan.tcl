@@ -1,8 +1,5 @@
 # Usage: LEVEL=vmu_bank|gyor_vmu PLACED_DB=file.odb [FLOW_CONFIG=config.mk]
 #        openroad -exit scripts/check_floorplan.tcl
-# Holds a placed level to its floorplan: utilization, keep-outs, channels,
-# pin sides, macro orientation, routing layers, scan flops and the withdrawn
-# macro. Prints one line an item and exits non-zero if any item fails.
 
 set level $::env(LEVEL)
 set placed_db $::env(PLACED_DB)

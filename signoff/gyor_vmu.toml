@@ -1,6 +1,14 @@
 include = "signoff/gyor_vmu.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/gyor_vmu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/gyor_vmu/shift.sdc"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
@@ -12,3 +20,30 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "vmu_bank"
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["seq_*", "rf_*", "scan_*", "test_mode", "ptw_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["l2_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]

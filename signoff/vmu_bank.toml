@@ -1,6 +1,41 @@
 include = "signoff/vmu_bank.limits.toml"
 design = "designs/vmu_bank.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/vmu_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/vmu_bank/shift.sdc"]
+
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["req_*", "slot_replay", "flush_start"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["rsp_*", "replay_req", "work_req", "hold_req", "evt_*", "flush_busy"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["l2_*"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
@@ -8,7 +43,3 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]

@@ -1,5 +1,3 @@
-# Finding and placing macros by query.
-
 # Instances of a master, in name order.
 proc macros_of { master_name } {
   set found {}

@@ -1,5 +1,3 @@
-# Pin rows along the die edges, on routing tracks, in a given order.
-
 # Port bits that match each pattern in turn, every bus in index order.
 proc port_bits { args } {
   set names {}

@@ -1,6 +1,3 @@
-# Placed timing at every corner from the level's own SDC, the worst paths,
-# and the Vt mix of the cells.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
