@@ -91,6 +91,9 @@
     {
       "name": "fakeram7_128x64",
       "model": "rtl/macros/fakeram7_128x64.sv"
+    },
+    {
+      "name": "vmu_bank"
     }
   ],
   "platform": "asap7",

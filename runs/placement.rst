@@ -1,4 +1,4 @@
-Placement runs P1 to P5
+Placement runs P1 to P7
 =======================
 
 We placed both levels with the real 850 MHz clock, scan flops, clock gates
@@ -62,3 +62,32 @@ register when the tree adds its skew. Not run: clock tree proper, routing,
 and every check after placement. P5 was run on the RTL before narrow store
 beats were given two issue cycles, so the top's request stage has changed
 since.
+
+P6: crossbar slices under their banks
+-------------------------------------
+
+Each bank's 4:1 slice was held in a region under its bank. The partition
+reached +6.6 ps and the top -0.1 ps, but the top grew to 26,453 cells: the
+micro-TLB had drifted to a mean x of 191 um, away from its TLB macros at
+the west end, and repair buffered the long nets.
+
+P7: west-end region
+-------------------
+
+A region at the west end holds the request, micro-TLB and return logic.
+The first try stopped in detailed placement on 333 repair buffers inside
+the region, so repair cells now join the region of their driver before
+legalization. The top came back to 21,988 cells.
+
+======== ========= ========= ======== =============================================
+level    WNS (SS)  TNS (SS)  hold FF  worst path
+======== ========= ========= ======== =============================================
+vmu_bank +6.9 ps   0         -2.5 ps  ``rst_n`` to ``l2_req_valid``
+gyor_vmu -21.7 ps  -77.7 ps  -18.5 ps ``u_agu/beat_va[28]`` to ``u_request/token_now``
+======== ========= ========= ======== =============================================
+
+The top's worst paths end in the request stage's token and ready
+registers, 22 cells from the address registers of cycle 1, and in the
+misalignment flags. Both are RTL work for the next round. P7 ran on the
+RTL before narrow store beats were given two issue cycles and before
+``LINE_BUFFERS`` went from 4 to 2.

@@ -17,7 +17,12 @@ P3   gyor_vmu placement +5.7 ps    0          not kept  --       --    not kept
 P4   gyor_vmu placement +3.0 ps    0          not kept  --       --    not kept
 P5   vmu_bank placement -7.8 ps    -11.6 ps   9.0 ps    --       --    4,183.2
 P5   gyor_vmu placement +27.1 ps   0          10.3 ps   --       --    3,084.5
+P6   vmu_bank placement +6.6 ps    0          not kept  --       --    not kept
+P6   gyor_vmu placement -0.1 ps    -0.1 ps    11.1 ps   --       --    not kept
+P7   vmu_bank placement +6.9 ps    0          -2.5 ps   --       --    not kept
+P7   gyor_vmu placement -21.7 ps   -77.7 ps   -18.5 ps  --       --    not kept
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
-The records of P1 to P5 are in ``placement.rst``.
+The records of P1 to P7 are in ``placement.rst``. Hold of P7 is at FF
+before any hold repair.
