@@ -43,3 +43,9 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# The bench tests the partition where it stands, so the top's TLB macro
+# needs its model here too.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]

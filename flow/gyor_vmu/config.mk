@@ -48,3 +48,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+# The wirelength improver after legalization moves cells out of their
+# regions (21 cells in run P8), which fails the placement check.
+export ENABLE_DPO = 0
