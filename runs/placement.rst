@@ -1,4 +1,4 @@
-Placement runs P1 to P7
+Placement runs P1 to P8
 =======================
 
 We placed both levels with the real 850 MHz clock, scan flops, clock gates
@@ -91,3 +91,34 @@ registers, 22 cells from the address registers of cycle 1, and in the
 misalignment flags. Both are RTL work for the next round. P7 ran on the
 RTL before narrow store beats were given two issue cycles and before
 ``LINE_BUFFERS`` went from 4 to 2.
+
+P8: two line buffers
+--------------------
+
+At four line buffers the partition synthesized to 27,047 cells against the
+20,000 planned. Two, the lowest value of the range, gives 23,654 and is the
+nearest, and every bench run passes there. P8 also has the narrow store
+beats that owe two issue cycles.
+
+The first top placement of P8 stopped in detailed placement::
+
+  [WARNING DPL-0008] Region placement check failed (21).
+  [ERROR DPL-0033] detailed placement checks failed.
+
+Legalization had found no cell in a wrong region. The 21 cells, repair
+buffers of the crossbar slices, were moved out of their regions by the
+wirelength improver that runs after it, so the top now runs without the
+improver (ENABLE_DPO = 0).
+
+======== ========== ========== ========= ==========
+level    WNS (SS)   TNS (SS)   cells     SLVT
+======== ========== ========== ========= ==========
+vmu_bank +14.7 ps   0          22,713    19.6%
+gyor_vmu -16.6 ps   -59.7 ps   21,748    0.4%
+======== ========== ========== ========= ==========
+
+The partition shrank from 116.91 um to 112.32 um a side, and the top from
+479.8 to 461.4 um wide. The top's worst paths are still
+``u_agu/beat_va[147]`` to ``u_request/token_now`` (-16.6 ps) and to
+``u_request/ready_q`` (-15.6 ps). The floorplan check passed 37 items on
+the top.

@@ -21,8 +21,10 @@ P6   vmu_bank placement +6.6 ps    0          not kept  --       --    not kept
 P6   gyor_vmu placement -0.1 ps    -0.1 ps    11.1 ps   --       --    not kept
 P7   vmu_bank placement +6.9 ps    0          -2.5 ps   --       --    not kept
 P7   gyor_vmu placement -21.7 ps   -77.7 ps   -18.5 ps  --       --    not kept
+P8   vmu_bank placement +14.7 ps   0          -2.4 ps   --       --    3,651.8
+P8   gyor_vmu placement -16.6 ps   -59.7 ps   -19.3 ps  --       --    3,120.4
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
-The records of P1 to P7 are in ``placement.rst``. Hold of P7 is at FF
+The records of P1 to P8 are in ``placement.rst``. Hold of P7 and P8 is at FF
 before any hold repair.

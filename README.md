@@ -25,16 +25,17 @@ Clock trees, routing, GDS and the full sign-off run are the next work.
 | hit latency, every hit load beat | at most 11 cycles | 11 | bench `+test=workload` |
 | conflict-free throughput | 4000 elements / 1000 cycles | 4000 | bench `+test=workload` |
 | bench runs | all pass | 12 of 12 | `make bench` |
-| mutants caught, all modules | 85% | 70% (21 of 30) | `signoff --only mutants`, open |
-| mutants caught, control | 70% | passed | `signoff --only mutants` |
-| core clock | 1176 ps at SS with 5% OCV | WNS -7.8 ps (bank), +27.1 ps (top), placed | run P5 |
-| cells, partition | about 20,000 planned, 40,000 locked | 27,551 synthesized | run P5 |
-| cells, top | about 18,000 planned, 36,000 locked | 19,362 synthesized | run P5 |
-| utilization, partition | 54% | 54.06% placed | run P5 |
-| utilization, top | 52% | 52.08% placed | run P5 |
-| channels between partitions | at most 12 um | 4.03 um | run P5 |
-| SLVT share | at most 35% at each level | 12.6% (bank), 1.2% (top), placed | run P5 |
-| static IR drop | 1.0% bank, 1.5% top | not run | |
+| mutants caught, top (all modules / control) | 85% / 70% | 90% / passed | `make bench` |
+| mutants caught, partition (all modules / control) | 85% / 70% | 80% / passed, open | `make bench` |
+| core clock, partition | 1176 ps at SS with 5% OCV | WNS +14.7 ps, placed | run P8 |
+| core clock, top | 1176 ps at SS with 5% OCV | WNS -16.6 ps, TNS -59.7 ps, placed | run P8 |
+| cells, partition (`LINE_BUFFERS` = 2) | about 20,000 planned, 40,000 locked | 23,654 synthesized | run P8 |
+| cells, top | about 18,000 planned, 36,000 locked | 19,819 synthesized | run P8 |
+| utilization, partition | 54% | 53.9% at the floorplan, S = 112.32 um | run P8 |
+| utilization, top | 52% | 51.97% at the floorplan, 461.4 x 227.9 um | run P8 |
+| channels between partitions | at most 12 um | 4.03 um | run P8 |
+| SLVT share | at most 35% at each level | 19.6% (partition), 0.4% (top), placed | run P8 |
+| static IR drop | 1.0% partition, 1.5% top | not run | |
 | insertion delay and skew | 595 ps, 100 ps | not run | |
 | DRC, LVS, routing | clean | not run | |
 
@@ -78,10 +79,16 @@ stage is redone when one of its inputs changes.
 
 ## Open items
 
-Every open item has a row in `signoff/pending`.
+Every open item that `signoff` judges has a row in `signoff/pending`.
 
-- The mutant bar for all modules: 21 of 30 caught. Survivors sit in the TLB
-  replacement, the bank's valid and dirty bookkeeping and a counter's bit 30.
+- The partition's mutant bar for all modules: 24 of 30 caught. Survivors
+  sit in the miss queue's line chaining, a replayed load's tag bit and the
+  dirty bits' reset.
+- The top misses the clock by 16.6 ps after placement, on the request
+  stage's token and ready registers, 22 cells from the address registers of
+  cycle 1.
 - Scan chains are not stitched yet. Scan flops and clock gates are in.
+- The partition's abstract comes from a first stock clock tree, which the
+  designed trees will replace.
 - Clock trees, routing, GDS, IR drop, flat timing, coverage and the full
   `signoff run` have not been run.
