@@ -7,7 +7,9 @@ the top's north edge. Every size below is computed by the flow's own
 scripts (``flow/``) from the synthesized netlist, and every object is
 found by query, so a change of RTL moves the numbers and not the method.
 The figures are from placement run P7 (see Runs), unless a row says
-otherwise.
+otherwise. Run P8, with two line buffers, made the partition
+112.32 um a side and the top 461.38 x 227.88 um (the table of runs has its
+figures).
 
 Utilization is counted as the flow's CORE_UTILIZATION and signoff count it:
 standard cells with taps, plus macros, over the core area. At the top the
@@ -381,4 +383,6 @@ P7   west-end region, repair cells join regions, newer RTL        +6.9 ps    -21
 
 The partition's tree in P7 is the flow's stock tree and has 261 ps of
 skew and -219 ps of setup slack after its repair. It serves the abstract
-only, and the clock tree stage proper will replace it.
+only, and the clock tree stage proper will replace it. Run P8, with two line buffers, made the partition
+112.32 um a side and the top 461.38 x 227.88 um (the table of runs has its
+figures).
