@@ -170,3 +170,12 @@ picture: $(TOP_RESULTS)/3_place.odb
 	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(BUILD)/gyor_vmu_placed.def" | openroad -no_init -exit
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/gyor_vmu_placed.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/gyor_vmu_placed.png -rd width=900 -rd height=450
+
+BANK_PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_64x28.lef
+
+.PHONY: bank-picture
+bank-picture: $(BANK_RESULTS)/3_place.odb
+	echo "read_db $(BANK_RESULTS)/3_place.odb; write_def $(BUILD)/vmu_bank_placed.def" | openroad -no_init -exit
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/vmu_bank_placed.def \
+	  -rd lefs="$(BANK_PICTURE_LEFS)" -rd out=doc/images/vmu_bank_placed.png -rd width=500 -rd height=500

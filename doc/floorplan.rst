@@ -19,6 +19,13 @@ counted.
 Partition
 ---------
 
+.. image:: images/vmu_bank_placed.png
+   :width: 300
+
+The partition after placement in run P8 (``make bank-picture``): the four
+data macros in a band across the middle, the tag macros under the inner
+pair, line buffers to the north and the request pipeline to the south.
+
 Size
 ~~~~
 
