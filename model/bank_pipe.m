@@ -94,7 +94,7 @@ var
   reference : array [line_t] of array [word_t] of value_t;
   loads_open : 0 .. MISS_ENTRIES + 1;
 
--- HELPERS
+-- FUNCTIONS
 
 function line_pending(l : line_t) : boolean;
 begin

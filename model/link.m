@@ -76,7 +76,7 @@ var
   reference : array [line_t] of value_t;
   resets_left : 0 .. RESETS;
 
--- HELPERS
+-- FUNCTIONS
 
 function cached(l : line_t) : boolean;
 begin
