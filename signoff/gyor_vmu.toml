@@ -1,4 +1,4 @@
-include = "signoff/gyor_vmu.limits.toml"
+include = ["signoff/gyor_vmu.limits.toml", "signoff/coverage_top.toml"]
 design = "design.json"
 
 [[mode]]

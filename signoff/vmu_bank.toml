@@ -1,4 +1,4 @@
-include = "signoff/vmu_bank.limits.toml"
+include = ["signoff/vmu_bank.limits.toml", "signoff/coverage_bank.toml"]
 design = "designs/vmu_bank.json"
 
 [[mode]]
