@@ -16,96 +16,143 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL := $(wildcard rtl/*.sv)
 PLATFORM_STAMP := $(BUILD)/platform/asap7/config.mk
-COMMON_FLOW := flow/common.mk flow/synth.tcl $(PLATFORM_STAMP)
+
+# ==============================================================================
+# STAGE INPUTS
+# A stage depends on a stamp that holds the hash of its committed inputs.
+# The stamp is rewritten only when that hash changes, so a fresh checkout
+# with new file dates rebuilds nothing that a kept build folder holds.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(INPUTS_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+COMMON_FLOW := flow/common.mk flow/synth.tcl
 FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/floorplan_size.tcl \
   flow/scripts/pin_rows.tcl flow/scripts/macro_rows.tcl
-PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/region_members.tcl
+PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/region_members.tcl \
+  flow/scripts/report_placed.tcl
+CLOCK_SCRIPTS := flow/backend.mk flow/scripts/macro_clocks.tcl flow/scripts/post_cts.tcl
+FINAL_SCRIPTS := flow/scripts/final_settings.tcl
+
+INPUTS_platform := flow/setup_platform.sh
+INPUTS_bank-synth := $(RTL) $(COMMON_FLOW) flow/vmu_bank/config.mk
+INPUTS_bank-sdc := flow/vmu_bank/func.sdc flow/vmu_bank/shift.sdc
+INPUTS_bank-floorplan := flow/vmu_bank/floorplan.tcl flow/vmu_bank/pins.tcl \
+  flow/vmu_bank/macros.tcl flow/vmu_bank/pdn.tcl $(FLOORPLAN_SCRIPTS)
+INPUTS_bank-gp := flow/place.mk flow/vmu_bank/place.mk flow/scripts/scan_stitch.tcl
+INPUTS_bank-place := $(PLACE_SCRIPTS)
+INPUTS_bank-cts := flow/vmu_bank/backend.mk flow/vmu_bank/clock.tcl $(CLOCK_SCRIPTS)
+INPUTS_bank-final := $(FINAL_SCRIPTS)
+INPUTS_bank-views := flow/scripts/write_abstract.tcl
+INPUTS_top-synth := $(RTL) $(COMMON_FLOW) flow/gyor_vmu/config.mk
+INPUTS_top-sdc := flow/gyor_vmu/func.sdc flow/gyor_vmu/shift.sdc
+INPUTS_top-floorplan := flow/gyor_vmu/floorplan.tcl flow/gyor_vmu/pins.tcl \
+  flow/gyor_vmu/macros.tcl flow/gyor_vmu/pdn.tcl $(FLOORPLAN_SCRIPTS)
+INPUTS_top-gp := flow/place.mk flow/gyor_vmu/place.mk flow/gyor_vmu/place.tcl flow/scripts/scan_stitch.tcl
+INPUTS_top-place := $(PLACE_SCRIPTS)
+INPUTS_top-cts := flow/gyor_vmu/backend.mk flow/gyor_vmu/clock.tcl $(CLOCK_SCRIPTS)
+INPUTS_top-final := $(FINAL_SCRIPTS)
 
 # ==============================================================================
 # PLATFORM
 .PHONY: setup
 setup: $(PLATFORM_STAMP)
 
-$(PLATFORM_STAMP): flow/setup_platform.sh
+$(PLATFORM_STAMP): $(STAMPS)/platform.sha
 	flow/setup_platform.sh $(BUILD)/platform/asap7
+
+# ==============================================================================
+# LEVELS
+# The same stages at both levels. $(1) is the level's prefix, $(2) its
+# results folder, $(3) its flow command.
+define level_stages
+$(2)/1_2_yosys.v: $(STAMPS)/$(1)-synth.sha $(PLATFORM_STAMP)
+	$(3) do-yosys-canonicalize do-yosys
+
+$(2)/1_synth.odb: $(2)/1_2_yosys.v $(STAMPS)/$(1)-sdc.sha $(4)
+	cp $$(LEVEL_SDC_$(1)) $(2)/1_2_yosys.sdc
+	$(3) do-1_synth
+
+$(2)/2_floorplan.odb: $(2)/1_synth.odb $(STAMPS)/$(1)-floorplan.sha
+	$(3) do-floorplan
+
+$(2)/3_3_place_gp.odb: $(2)/2_floorplan.odb $(STAMPS)/$(1)-gp.sha
+	$(3) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(2)/3_place.odb: $(2)/3_3_place_gp.odb $(STAMPS)/$(1)-place.sha
+	$(3) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
+
+$(2)/4_cts.odb: $(2)/3_place.odb $(STAMPS)/$(1)-cts.sha
+	$(3) do-4_1_cts do-4_cts
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb
+	$(3) do-5_1_grt
+
+$(2)/5_route.odb: $(2)/5_1_grt.odb
+	$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(2)/6_final.odb: $(2)/5_route.odb $(STAMPS)/$(1)-final.sha
+	$(3) do-finish
+
+$(2)/6_final.gds: $(2)/6_final.odb
+	$(3) do-gds
+endef
+
+LEVEL_SDC_bank := flow/vmu_bank/func.sdc
+LEVEL_SDC_top := flow/gyor_vmu/func.sdc
 
 # ==============================================================================
 # PARTITION
 BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vmu_bank/config.mk WORK_HOME=$(BUILD)/vmu_bank
 BANK_RESULTS := $(BUILD)/vmu_bank/results/asap7/vmu_bank/base
-BANK_SDC := flow/vmu_bank/func.sdc flow/vmu_bank/shift.sdc
-BANK_FLOORPLAN := flow/vmu_bank/floorplan.tcl flow/vmu_bank/pins.tcl \
-  flow/vmu_bank/macros.tcl flow/vmu_bank/pdn.tcl $(FLOORPLAN_SCRIPTS)
+BANK_VIEWS := $(BANK_RESULTS)/vmu_bank.lef $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib
 
-.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-abstract
+$(eval $(call level_stages,bank,$(BANK_RESULTS),$(BANK)))
+
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-gds bank-views
 bank-synth: $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-place: $(BANK_RESULTS)/3_place.odb
 bank-cts: $(BANK_RESULTS)/4_cts.odb
-bank-abstract: $(BANK_RESULTS)/vmu_bank.lef $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_RESULTS)/6_final.odb
+bank-gds: $(BANK_RESULTS)/6_final.gds
+bank-views: $(BANK_VIEWS)
 
-$(BANK_RESULTS)/1_2_yosys.v: $(RTL) $(COMMON_FLOW) flow/vmu_bank/config.mk
-	$(BANK) do-yosys-canonicalize do-yosys
-
-$(BANK_RESULTS)/1_synth.odb: $(BANK_RESULTS)/1_2_yosys.v $(BANK_SDC)
-	cp flow/vmu_bank/func.sdc $(BANK_RESULTS)/1_2_yosys.sdc
-	$(BANK) do-1_synth
-
-$(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_FLOORPLAN)
-	$(BANK) do-floorplan
-
-$(BANK_RESULTS)/3_3_place_gp.odb: $(BANK_RESULTS)/2_floorplan.odb
-	$(BANK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
-	$(BANK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(BANK) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
-
-$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/scripts/post_cts.tcl
-	$(BANK) do-4_1_cts do-4_cts
-
-# The abstract comes from the database with its tree: before it, the
-# clock-gated nets are unbuffered and the model's insertion is meaningless.
+# The views come from the routed partition and its extracted parasitics.
 # One session for each corner: with both loaded, the fast view would get
 # the slow clock-to-output.
-$(BANK_RESULTS)/vmu_bank_%.lib: $(BANK_RESULTS)/4_cts.odb flow/scripts/write_abstract.tcl flow/vmu_bank/func.sdc
-	$(BANK) ABSTRACT_CORNER=$* ABSTRACT_SOURCE=4_cts \
+$(BANK_RESULTS)/vmu_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-views.sha $(STAMPS)/bank-sdc.sha
+	$(BANK) ABSTRACT_CORNER=$* ABSTRACT_SOURCE=6_final \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
 $(BANK_RESULTS)/vmu_bank.lef: $(BANK_RESULTS)/vmu_bank_slow.lib
 
 # ==============================================================================
 # TOP
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gyor_vmu/config.mk WORK_HOME=$(BUILD)/gyor_vmu
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gyor_vmu/config.mk WORK_HOME=$(BUILD)/gyor_vmu BANK_VIEWS=1
 TOP_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/base
-TOP_SDC := flow/gyor_vmu/func.sdc flow/gyor_vmu/shift.sdc
-TOP_FLOORPLAN := flow/gyor_vmu/floorplan.tcl flow/gyor_vmu/pins.tcl \
-  flow/gyor_vmu/macros.tcl flow/gyor_vmu/pdn.tcl $(FLOORPLAN_SCRIPTS)
-BANK_VIEWS := $(BANK_RESULTS)/vmu_bank.lef $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib
 
-.PHONY: top-synth top-floorplan top-place
+$(eval $(call level_stages,top,$(TOP_RESULTS),$(TOP),$(BANK_VIEWS)))
+
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-gp: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-
-$(TOP_RESULTS)/1_2_yosys.v: $(RTL) $(COMMON_FLOW) flow/gyor_vmu/config.mk
-	$(TOP) do-yosys-canonicalize do-yosys
-
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(BANK_VIEWS)
-	cp flow/gyor_vmu/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP) BANK_VIEWS=1 do-1_synth
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN)
-	$(TOP) BANK_VIEWS=1 do-floorplan
-
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb flow/gyor_vmu/place.tcl
-	$(TOP) BANK_VIEWS=1 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(PLACE_SCRIPTS)
-	$(TOP) BANK_VIEWS=1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(TOP) BANK_VIEWS=1 RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
-	$(MAKE) --no-print-directory check-top
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 # ==============================================================================
 # CHECKS
@@ -123,7 +170,7 @@ check-bank-bad: $(BANK_RESULTS)/3_3_place_gp.odb
 	if LEVEL=vmu_bank PLACED_DB=$(BUILD)/check_bad/3_3_place_gp.odb $(CHECK_FLOORPLAN); then \
 	  echo "the floorplan check passed a misplaced pin"; exit 1; fi
 
-check-top:
+check-top: $(TOP_RESULTS)/3_place.odb
 	LEVEL=gyor_vmu PLACED_DB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
 .PHONY: lint

@@ -41,14 +41,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MIN_ROUTING_LAYER = M2
 
-# PLACEMENT
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
-export TNS_END_PERCENT = 100
-
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# LATER STAGES
+# Settings of placement and after stand apart, so that changing them does
+# not redo synthesis.
+include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/backend.mk

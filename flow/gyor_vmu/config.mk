@@ -45,9 +45,5 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# PLACEMENT
-export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
-# The wirelength improver after legalization moves cells out of their
-# regions (21 cells in run P8), which fails the placement check.
-export ENABLE_DPO = 0
+include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/backend.mk

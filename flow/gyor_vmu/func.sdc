@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 
 # MODE
 # Scan is off in functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that the shift paths from each flop to
+# the next get hold repair.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Test mode is off in functional operation, so the reset synchronizers are
 # in the path.
 set_case_analysis 0 [get_ports test_mode]

@@ -20,5 +20,5 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
-# PLACEMENT
-export PLACE_DENSITY = 0.60
+include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/backend.mk

@@ -1,0 +1,2 @@
+# CLOCK TREE
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock.tcl

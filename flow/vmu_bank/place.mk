@@ -1,0 +1,4 @@
+# PLACEMENT
+export SCAN_FIRST_CHAIN = 0
+export SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.60
