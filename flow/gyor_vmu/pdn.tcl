@@ -21,7 +21,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 and V8 arrays break the cut spacing of the rules, so the
 # cuts are spread.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The M7 straps land on each partition's M6 supply pins.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vmu_bank \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # TLB MACROS
 define_pdn_grid -name macros -voltage_domains CORE -macro \

@@ -18,13 +18,37 @@ set ::clock_tree_built $tree_built
 set ::bank_abstract 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The model counts the clock from the port; the top adds its own tree.
 if { $tree_built } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# CLOCK INSERTION
+# The top delays its own registers' taps by the mean arrival at the
+# partition's flops.
+if { $tree_built } {
+  sta::find_timing_cmd 1
+  set sum 0.0
+  set count 0
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    set vertex [lindex [[get_pins [get_full_name $flop]/CLK] vertices] 0]
+    set sum [expr { $sum + [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival] }]
+    incr count
+  }
+  set insertion [sta::time_sta_ui [expr { $sum / $count }]]
+  set out [open $::env(RESULTS_DIR)/${design}_clock_$corner.txt w]
+  puts $out [format "%.1f" $insertion]
+  close $out
+  utl::info FLW 971 [format "mean clock arrival at %d flops: %.1f ps" $count $insertion]
+}
 
 write_timing_model -scene $corner -library_name ${design}_$corner \
   $::env(RESULTS_DIR)/${design}_$corner.lib
