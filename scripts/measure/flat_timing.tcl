@@ -221,12 +221,6 @@ if { [llength $memories] } {
   set_timing_derate -late 1.10 -cell_delay $memories
 }
 
-if { [array exists ::clock_arrival::chosen] } {
-  foreach key [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $key ,] clock pin
-    say "port budgets of $clock count from $pin"
-  }
-}
 
 progress "slack"
 # SLACK
@@ -282,41 +276,127 @@ proc pin_group { name } {
   return top
 }
 
+# {clock {early late}} at the pin's active edge.
+proc pin_latencies { pin } {
+  global ideal
+  set edge [active_edge [get_full_name [get_lib_cells -of_objects [$pin instance]]]]
+  set found {}
+  if { $edge == "" } {
+    return $found
+  }
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set iterator [$vertex path_iterator $edge $side]
+    while { [$iterator has_next] } {
+      set path [$iterator next]
+      if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind] } {
+        continue
+      }
+      if { $kind == "ideal" } {
+        incr ideal
+      }
+      set source_edge [expr { $mark == "^" ? "rise" : "fall" }]
+      set latency [expr { [$path arrival] - [[sta::find_clock $clock] time $source_edge] }]
+      if { ![dict exists $found $clock] } {
+        dict set found $clock [list $latency $latency]
+      }
+      lassign [dict get $found $clock] early late
+      if { $side == "min" } {
+        set early [expr { min($early, $latency) }]
+      } else {
+        set late [expr { max($late, $latency) }]
+      }
+      dict set found $clock [list $early $late]
+    }
+    $iterator finish
+  }
+  return $found
+}
+
 if { $mode == "func" } {
   set unclocked {}
   set ideal 0
-  array set late {}
-  array set early {}
+  set flops {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    set instance [$pin instance]
-    set cell [get_lib_cells -of_objects $instance]
-    if { [get_property $cell is_memory] } {
+    if { [get_property [get_lib_cells -of_objects [$pin instance]] is_memory] } {
       continue
     }
     set name [get_full_name $pin]
-    set edge [active_edge [get_full_name $cell]]
-    set vertex [lindex [$pin vertices] 0]
-    set reached 0
-    foreach side {min max} {
-      set iterator [$vertex path_iterator $edge $side]
-      while { [$iterator has_next] } {
-        set path [$iterator next]
-        if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] -> clock mark kind] } {
+    set latencies [pin_latencies $pin]
+    if { [dict size $latencies] == 0 } {
+      lappend unclocked $name
+    }
+    dict for {clock times} $latencies {
+      dict lappend flops $clock [list {*}$times $name [pin_group $name]]
+    }
+  }
+
+  say ""
+  say "CLOCK ARRIVAL AT FLOPS, LATE (EARLY IN PARENTHESES), WITH THE SDC'S DERATES"
+  say [format "%-6s %-8s %7s %22s %22s %10s" clock group flops "min ps" "max ps" "spread ps"]
+  foreach clock [lsort [dict keys $flops]] {
+    set all [lsort -real -index 1 [dict get $flops $clock]]
+    foreach group [concat top $partitions all] {
+      set members [expr { $group == "all" ? $all : [lsearch -all -inline -exact -index 3 $all $group] }]
+      if { [llength $members] == 0 } {
+        continue
+      }
+      set early_values [lmap member $members { lindex $member 0 }]
+      set low [lindex $members 0 1]
+      set high [lindex $members end 1]
+      say [format "%-6s %-8s %7d %10s (%8s) %10s (%8s) %10s" $clock $group [llength $members] \
+        [ps $low] [ps [tcl::mathfunc::min {*}$early_values]] [ps $high] \
+        [ps [tcl::mathfunc::max {*}$early_values]] [ps [expr { $high - $low }]]]
+    }
+    say "       earliest [lindex $all 0 2]"
+    say "       latest   [lindex $all end 2]"
+    set figures($clock) [list [lindex $all end 1] [expr { [lindex $all end 1] - [lindex $all 0 1] }] [llength $all]]
+
+    # The SDC takes its reference from every register of the clock that it
+    # sees, here the partitions' flops and the macros too.
+    if { [array exists ::clock_arrival::chosen] } {
+      foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set reference [pin_latencies $::clock_arrival::chosen($key)]
+        if { ![dict exists $reference $clock] } {
           continue
         }
-        if { $kind == "ideal" } {
-          incr ideal
+        set top_flops [lsearch -all -inline -exact -index 3 $all top]
+        set mean 0.0
+        foreach member $top_flops {
+          set mean [expr { $mean + ([lindex $member 0] + [lindex $member 1]) / 2.0 }]
         }
-        set source_edge [expr { $mark == "^" ? "rise" : "fall" }]
-        set latency [expr { [$path arrival] - [[sta::find_clock $clock] time $source_edge] }]
-        set reached 1
-        if { $side == "max" } {
-          set late($clock,$name) $latency
-        } else {
-          set early($clock,$name) $latency
-        }
+        set mean [expr { $mean / max(1, [llength $top_flops]) }]
+        set middle [expr { ([lindex [dict get $reference $clock] 0] + [lindex [dict get $reference $clock] 1]) / 2.0 }]
+        say "       port budgets count from [string range $key [string length $clock,] end] at [ps $middle] ps,"
+        say "       the mean over the top's own flops is [ps $mean] ps"
       }
-      $iterator finish
+    }
+  }
+  say ""
+
+  item [expr { [llength $unclocked] == 0 }] clocked_flops \
+    "[llength $unclocked] flops reached by no clock[expr { [llength $unclocked] ? {: } : {} }][join [lrange $unclocked 0 4] {, }]"
+  item [expr { $ideal == 0 }] propagated "$ideal ideal clock arrivals at flops"
+  if { [info exists figures(clk)] } {
+    lassign $figures(clk) insertion skew count
+    item [expr { $insertion * 1e12 <= $insertion_limit }] insertion \
+      "clk [ps $insertion] ps at the latest of $count flops, limit $insertion_limit ps"
+    item [expr { $skew * 1e12 <= $skew_limit }] skew \
+      "clk [ps $skew] ps between the earliest and the latest flop, limit $skew_limit ps"
+  } else {
+    item 0 insertion "clk reaches no flop"
+  }
+  if { [info exists figures(pclk)] } {
+    lassign $figures(pclk) insertion skew count
+    say "note: pclk [ps $insertion] ps insertion and [ps $skew] ps skew over $count flops, reported only"
+  }
+} else {
+  say ""
+  say "note: clock arrival is measured in the functional mode only. With scan_en held at 1"
+  say "      OpenSTA passes no edge through the clock gates, so their flops are untimed here."
+}
+
+finish
     }
     if { !$reached } {
       lappend unclocked $name
