@@ -56,7 +56,7 @@
       "+test=latency +seed=2",
       "+test=miss +seed=3",
       "+test=tlb +seed=4",
-      "+test=review2 +seed=12",
+      "+test=review2+queue +seed=12",
       "+test=modes +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",

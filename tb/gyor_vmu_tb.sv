@@ -54,6 +54,7 @@ module gyor_vmu_tb;
   // With reset_noise set, the valid and response inputs toggle at random instead,
   // which the unit must ignore while it is in reset.
   bit reset_noise = 0;
+  logic test_mode_drive = 0;
   bit in_reset = 1;
   int reset_edges = 0;
   logic [6:0] noise = '0;
@@ -79,7 +80,7 @@ module gyor_vmu_tb;
     .pclk(pclk),
     .presetn(presetn),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode_drive),
     .scan_in('0),
     .scan_out(scan_out),
     .seq_valid(seq_valid),
@@ -620,9 +621,10 @@ module gyor_vmu_tb;
         core_reset();
       end
       reset_edges++;
-      if (reset_edges >= 3 && (seq_ready !== 1'b0 || rf_valid !== 4'b0 || l2_req_valid !== 4'b0 || ptw_req_valid !== 1'b0)) begin
-        fail($sformatf("in core reset: seq_ready %b rf_valid %b l2_req_valid %b ptw_req_valid %b",
-                       seq_ready, rf_valid, l2_req_valid, ptw_req_valid));
+      if ((reset_edges >= 3 || test_mode_drive) &&
+          (seq_ready !== 1'b0 || rf_valid !== 4'b0 || l2_req_valid !== 4'b0 || ptw_req_valid !== 1'b0)) begin
+        fail($sformatf("in core reset, clk edge %0d, test_mode %b: seq_ready %b rf_valid %b l2_req_valid %b ptw_req_valid %b",
+                       reset_edges, test_mode_drive, seq_ready, rf_valid, l2_req_valid, ptw_req_valid));
       end
       ready_low_until = -1;
       return;
@@ -634,6 +636,9 @@ module gyor_vmu_tb;
     run_edges++;
     if (run_edges == 5 && seq_ready !== 1'b1) begin
       fail("seq_ready did not rise by the fourth clk edge after rst_n rose");
+    end
+    if (test_mode_drive && run_edges == 3 && seq_ready !== 1'b1) begin
+      fail("in test mode, seq_ready did not rise by the second clk edge after rst_n rose");
     end
     if ($isunknown(seq_ready) || $isunknown(rf_valid)) begin
       fail($sformatf("seq_ready %b or rf_valid %b is unknown", seq_ready, rf_valid));
@@ -2268,8 +2273,207 @@ module gyor_vmu_tb;
     quiesce();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // MISS QUEUE
+  // Lines 48 to 60 of pages 0 to 3 are bank 0 lines in sets that the working set
+  // leaves empty. Lines 48 and 52 each take one chain below, and lines 56 and 60
+  // each take one store retry.
+  function automatic logic [38:0] chain_line(int which);
+    return line_va(which % 4, 48 + 4 * (which / 4));
+  endfunction
+
+  // Every element of these beats joins the chain of one line while its read is
+  // held at L2, lead single elements first. Stores and loads take turns on the
+  // same five words, so a replay out of chain order returns the wrong data.
+  task automatic queue_chain(logic [38:0] line, int lead);
+    l2_hold[0] = 1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < lead; k++) begin
+      push(word_beat(k % 2, line + 39'(8 * (k % 5))));
+    end
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      push(new_beat(k % 3 == 1, 0, 3, 4'hF, line + 39'(8 * ((k + lead) % 5))));
+    end
+    /*verilator unroll_disable*/
+    repeat (60) step();
+    l2_hold[0] = 0;
+    hit_stream(40);
+    quiesce();
+  endtask
+
+  // Line x sits in way 0 of its set and z in way 1, so the miss on y evicts x.
+  // y's page is walked beforehand, so that no refill stalls the sequence.
+  // Four 64-bit stores leave two words in the write buffer, y's load and the
+  // narrow stores to x keep their macro pair busy, and the third narrow store
+  // finds the buffer full and queues as a hit. y's victim choice clears x in the
+  // next cycle, so that store's replay misses and refetches x after its write-back.
+  int retries_evicted = 0;
+
+  task automatic store_retry(int page, int line, int parity, int gap);
+    logic [38:0] x = line_va(page, line);
+    logic [38:0] z = line_va(page + 4, line);
+    logic [38:0] y = line_va(page + 8, line);
+    int writes_before;
+    push(word_beat(0, x));
+    quiesce();
+    push(word_beat(0, z));
+    push(word_beat(0, line_va(page + 8, 1)));
+    quiesce();
+    writes_before = l2_writes.exists(line_key(x)) ? l2_writes[line_key(x)] : 0;
+    push(new_beat(1, 1, 3, 4'hF, line_va(page, 4 * urange(0, 8)) + 39'(8 * (2 * urange(0, 3) + parity)), 39'd256));
+    push_idle(gap);
+    push(word_beat(0, y + 39'(8 * parity)));
+    push(new_beat(1, 1, 2, 4'hF, x + 39'(8 * parity + 4 * urange(0, 1)), 39'd16));
+    push(new_beat(0, 1, 3, 4'hF, x + 39'(8 * parity), 39'd16));
+    quiesce();
+    if ((l2_writes.exists(line_key(x)) ? l2_writes[line_key(x)] : 0) > writes_before) begin
+      retries_evicted++;
+    end
+  endtask
+
+  task automatic test_queue();
+    boot();
+    set_count_en(1);
+    hit_first = 0;
+    hit_pages = 4;
+    hit_lines = 48;
+    warm(0, 4, 48);
+
+    // chains of 11 to 14 entries, the deepest that hold_req allows
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      queue_chain(chain_line(k), k % 4);
+    end
+
+    // store retries whose line is evicted before they replay
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      store_retry(k % 4, 56 + 4 * (k / 4), k % 2, k / 4);
+    end
+    note($sformatf("store retries: line x was written back in %0d of 8", retries_evicted));
+    check_counters_now("queue");
+  endtask
+
+  // TEST MODE
+  // With test_mode high each reset is taken straight from its port, so the two
+  // synchronizer edges drop out of the reset timing: the outputs that start
+  // transfers fall with rst_n, and seq_ready rises by the second clk edge after
+  // it. scan_en stays low, so the unit otherwise works as in functional mode.
+  task automatic test_testmode();
+    logic [31:0] hit;
+    logic [31:0] miss;
+    logic [31:0] conflict;
+    test_mode_drive = 1;
+    boot();
+    set_count_en(1);
+    hit_first = 0;
+    hit_pages = 4;
+    hit_lines = 48;
+    miss_pages = '{8, 12};
+    warm(0, 4, 48);
+
+    // rst_n in traffic, at random points of the clk cycle
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++) begin
+      pct_miss = 20;
+      fork
+        mixed_traffic(100000);
+        begin
+          /*verilator unroll_disable*/
+          repeat (urange(40, 200)) step();
+          core_reset_pulse(real'(urange(4, 10)));
+        end
+      join
+      resume_after_reset(1);
+      warm(0, 4, 48);
+      check_counters_now("after a core reset in test mode");
+    end
+
+    // presetn alone clears CTRL, and the counters stop
+    apb_reset_pulse(60.0);
+    check_ctrl();
+    read_counters(hit, miss, conflict);
+    hit_stream(40);
+    quiesce();
+    begin
+      logic [31:0] hit2;
+      logic [31:0] miss2;
+      logic [31:0] conflict2;
+      read_counters(hit2, miss2, conflict2);
+      if (hit2 != hit || miss2 != miss || conflict2 != conflict) begin
+        fail("the counters moved after presetn cleared COUNT_EN in test mode");
+      end
+    end
+    set_count_en(1);
+
+    // back to functional mode through a core reset
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    /*verilator unroll_disable*/
+    repeat (6) @(posedge clk);
+    test_mode_drive = 0;
+    rst_n = 1;
+    resume_after_reset(1);
+    warm(0, 4, 48);
+    hit_stream(100);
+  endtask
+
+  // A run may name several tests joined by '+'. Each one after the first starts
+  // from both resets, as from power-up, with the bench's settings back at their
+  // defaults. L2 keeps its contents.
+  task automatic next_test();
+    logic [31:0] hit;
+    logic [31:0] miss;
+    logic [31:0] conflict;
+    traffic_stop = 0;
+    quiesce();
+    read_counters(hit, miss, conflict);
+    check_counters(hit, miss, conflict, "end of test");
+    flush_all(1);
+    quiesce();
+    void'(compare_memory());
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 0;
+    presetn = 0;
+    ctrl_count_en = 0;
+    count_en = 0;
+    /*verilator unroll_disable*/
+    repeat (6) @(posedge clk);
+    reset_noise = 0;
+    garbage_mode = 0;
+    wide_addresses = 0;
+    miss_pages.delete();
+    fault_pages.delete();
+    fault_kinds.delete();
+    miss_line_lo = 48;
+    miss_line_hi = 63;
+    pct_store = 30;
+    pct_miss = 6;
+    pct_fault = 3;
+    pct_misalign = 2;
+    pct_full = 80;
+    pct_idle = 20;
+    pct_unit = 35;
+    pct_strided = 35;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      l2_delay_min[b] = 8;
+      l2_delay_max[b] = 40;
+      l2_credit_max[b] = 6;
+      l2_hold[b] = 0;
+      l2_credit_hold[b] = 0;
+      l2_held_line[b] = -1;
+    end
+    ptw_delay_min = 4;
+    ptw_delay_max = 30;
+    ptw_ready_percent = 60;
+    ptw_hold = 0;
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "miss": test_miss();
@@ -2282,11 +2486,32 @@ module gyor_vmu_tb;
       "models": test_models();
       "review2": test_review2();
       "sweep": test_sweep();
+      "queue": test_queue();
+      "testmode": test_testmode();
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+        $display("BENCH FAIL unknown test %s", name);
         $finish;
       end
     endcase
+  endtask
+
+  task automatic run_test();
+    string names [$];
+    int from = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+    /*verilator unroll_disable*/
+    foreach (names[k]) begin
+      if (k > 0) begin
+        next_test();
+      end
+      run_one(names[k]);
+    end
     finish_run();
   endtask
 
