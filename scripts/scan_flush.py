@@ -390,15 +390,24 @@ class Cone:
 def trace(module, roots, library, modules, child_inputs):
     drivers = {}
     for instance in module.instances.values():
-        if instance.cell in modules:
-            outputs = {name for name, (kind, _) in modules[instance.cell].ports.items() if kind == "output"}
+        child = modules.get(instance.cell)
+        if child is not None:
+            outputs = {name for name, (kind, _) in child.ports.items() if kind == "output"}
         elif instance.cell in library.outputs:
             outputs = library.outputs[instance.cell]
         else:
             fail(f"no simulation model for cell {instance.cell} ({instance.name} in {module.name})")
         for pin in outputs & instance.pins.keys():
-            for bit in module.bits(instance.pins[pin]):
-                drivers.setdefault(bit, []).append((instance, pin))
+            bits = module.bits(instance.pins[pin])
+            if child is None:
+                pairs = [(bit, pin) for bit in bits]
+            else:
+                # A partition output bit by bit, where the widths agree.
+                child_bits = child.bits(pin)
+                pairs = zip(bits, child_bits) if len(bits) == len(child_bits) else \
+                    [(bit, child_bit) for bit in bits for child_bit in child_bits]
+            for bit, source in pairs:
+                drivers.setdefault(bit, []).append((instance, source))
     for targets, sources in module.assigns:
         for target in targets:
             drivers.setdefault(target, []).append((None, sources))
@@ -417,13 +426,13 @@ def trace(module, roots, library, modules, child_inputs):
         port = bit.split("[")[0]
         if port in input_ports:
             reached_inputs.add(port)
-        for instance, pin in drivers.get(bit, []):
+        for instance, source in drivers.get(bit, []):
             if instance is None:
-                pending += pin
+                pending += source
                 continue
             kept.add(instance.name)
             if instance.cell in modules:
-                child_needs.setdefault(instance.cell, set()).add(pin)
+                child_needs.setdefault(instance.cell, set()).add(source)
                 inputs = child_inputs.get(instance.cell, set())
             elif library.is_sequential(instance.cell) and cut_pin(instance.cell) is None:
                 fail(f"{instance.name} ({instance.cell}) drives the shift path and has no shift model")
@@ -435,45 +444,51 @@ def trace(module, roots, library, modules, child_inputs):
     return Cone(kept, reached_inputs, child_needs)
 
 
-def shift_roots(module, library):
+def shift_roots(module, members):
     roots = []
-    for instance in module.instances.values():
-        if instance.cell.startswith("SDFH"):
-            for pin in ("SI", "SE", "CLK"):
-                roots += module.bits(instance.pins.get(pin, ""))
+    for name in members:
+        instance = module.instances[name]
+        for pin in ("SI", "SE", "CLK"):
+            roots += module.bits(instance.pins.get(pin, ""))
     return roots
 
 
-def port_bits(module, names):
-    return [bit for name in names for bit in module.bits(name)]
+def group_members(level, chains):
+    members = {name: set() for name in level.modules}
+    for chain in chains:
+        members[chain.module] |= {unescape(name) for name in chain.members}
+    return members
 
 
-def shift_cone(level, library):
+def shift_cone(level, library, chains):
+    members = group_members(level, chains)
+    top = level.modules[level.top]
     children = [name for name in level.modules if name != level.top]
-    needs = {child: {"scan_out"} for child in children}
+    needs = {child: set() for child in children}
     while True:
         cones = {}
         for child in children:
             module = level.modules[child]
-            cones[child] = trace(module, shift_roots(module, library) + port_bits(module, needs[child]),
-                                 library, level.modules, {})
-        top = level.modules[level.top]
-        cones[level.top] = trace(top, shift_roots(top, library) + port_bits(top, ["scan_out"]), library,
-                                 level.modules, {child: cones[child].reached_inputs for child in children})
+            roots = shift_roots(module, members[child]) + sorted(needs[child])
+            cones[child] = trace(module, roots, library, level.modules, {})
+        roots = shift_roots(top, members[level.top]) + [f"scan_out[{chain.number}]" for chain in chains]
+        cones[level.top] = trace(top, roots, library, level.modules,
+                                 {child: cones[child].reached_inputs for child in children})
         grown = False
-        for child, pins in cones[level.top].child_needs.items():
-            if not pins <= needs[child]:
-                needs[child] |= pins
+        for child, bits in cones[level.top].child_needs.items():
+            if not bits <= needs[child]:
+                needs[child] |= bits
                 grown = True
         if not grown:
-            return cones
+            used = {top.instances[name].cell for name in cones[level.top].kept}
+            return {name: cone for name, cone in cones.items() if name == level.top or name in used}, members
 
 
-def write_cone(module, cone, path):
+def write_cone(module, cone, members, path):
     lines = [module.header]
     lines += [statement.strip("\n") for statement in module.declarations]
     for instance in module.instances.values():
-        if instance.name not in cone.kept and not instance.cell.startswith("SDFH"):
+        if instance.name not in cone.kept and instance.name not in members:
             continue
         pin = cut_pin(instance.cell)
         statement = module.text[instance.span[0]:instance.span[1]]
@@ -486,34 +501,28 @@ def write_cone(module, cone, path):
 
 # ==============================================================================
 # TESTBENCH
-def write_dut(level, path):
+def write_dut(level, chains, cycles, path):
     top = level.modules[level.top]
-    chains = level.chains
-    clocks = {chain.clock for chain in chains}
-    cycles = expected_counts(chains)[2]
-    if len(chains) * cycles >= 2 ** 20 - 1:
-        fail(f"{len(chains)} chains of {cycles} cycles do not fit in one period of the 20-bit LFSR")
+    clocks = {chain.clock for chain in level.chains}
     offsets = []
     total = 0
     for chain in chains:
         offsets.append(total)
         total += chain.length
 
-    lines = [f"localparam int CHAINS = {len(chains)};",
+    lines = [f"localparam int PORTS = {len(level.chains)};",
+             f"localparam int CHAINS = {len(chains)};",
              f"localparam int TOTAL = {total};",
-             f"localparam int MAX_LENGTH = {max(chain.length for chain in chains)};",
-             f"localparam int EXTRA = {EXTRA_CYCLES};",
-             "",
-             "function automatic int chain_offset(int chain);",
-             "  case (chain)"]
-    lines += [f"    {chain.number}: return {offset};" for chain, offset in zip(chains, offsets)]
-    lines += ["  endcase", "  return 0;", "endfunction", "",
-              "function automatic int chain_length(int chain);", "  case (chain)"]
-    lines += [f"    {chain.number}: return {chain.length};" for chain in chains]
-    lines += ["  endcase", "  return 0;", "endfunction", "",
-              "logic clk;",
-              "logic [CHAINS-1:0] scan_in;",
-              "wire [CHAINS-1:0] scan_out;",
+             f"localparam int CYCLES = {cycles};",
+             ""]
+    for function, values in (("chain_port", [chain.number for chain in chains]), ("chain_offset", offsets),
+                             ("chain_length", [chain.length for chain in chains])):
+        lines += [f"function automatic int {function}(int index);", "  case (index)"]
+        lines += [f"    {index}: return {value};" for index, value in enumerate(values)]
+        lines += ["  endcase", "  return 0;", "endfunction", ""]
+    lines += ["logic clk;",
+              "logic [PORTS-1:0] scan_in;",
+              "wire [PORTS-1:0] scan_out;",
               "wire [TOTAL-1:0] state;",
               ""]
 
@@ -547,33 +556,85 @@ def write_dut(level, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def expected_counts(chains):
-    cycles = max(chain.length for chain in chains) + EXTRA_CYCLES
+def shift_cycles(level):
+    cycles = max(chain.length for chain in level.chains) + EXTRA_CYCLES
+    if len(level.chains) * cycles >= 2 ** 20 - 1:
+        fail(f"{len(level.chains)} chains of {cycles} cycles do not fit in one period of the 20-bit LFSR")
+    return cycles
+
+
+def expected_counts(chains, cycles):
     state_checks = sum(cycles - position for chain in chains for position in range(chain.length))
     out_checks = sum(cycles - chain.length + 1 for chain in chains)
     return [len(chains), sum(chain.length for chain in chains), cycles, state_checks, out_checks]
 
 
-def simulate(level, library, work, full, log):
-    work.mkdir(parents=True, exist_ok=True)
+# Icarus slows down far faster than the design grows (four partitions take
+# about eight times as long as one), so the chains of each partition
+# instance and those of the level's own flops are simulated apart.
+def chain_groups(level, full):
+    if full:
+        return {"all": level.chains}
+    groups = {}
+    for chain in level.chains:
+        groups.setdefault(chain.prefix.rstrip(".") or "own", []).append(chain)
+    return groups
+
+
+def simulate(level, library, work, full, jobs, log):
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
+    work.mkdir(parents=True, exist_ok=True)
     library.write(work / "asap7_cells.v")
+    cycles = shift_cycles(level)
+    groups = chain_groups(level, full)
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        runs = [pool.submit(simulate_group, level, library, name, chains, cycles, work, full)
+                for name, chains in groups.items()]
+        results = [run.result() for run in runs]
 
+    mismatches = []
+    for name, lines, error in results:
+        for line in lines:
+            log(line if len(groups) == 1 else f"{name}: {line}")
+        if isinstance(error, MismatchError):
+            mismatches.append(f"{name}: {error}" if len(groups) > 1 else str(error))
+        elif error is not None:
+            raise error
+    if mismatches:
+        raise MismatchError("; ".join(mismatches))
+    want = expected_counts(level.chains, cycles)
+    log(f"{want[0]} chains, {want[1]} flops, {want[2]} shift cycles, "
+        f"{want[3]} state and {want[4]} scan_out comparisons, all as expected")
+
+
+def simulate_group(level, library, name, chains, cycles, work, full):
+    lines = []
+    try:
+        run_group(level, library, chains, cycles, work / name, full, lines.append)
+    except (FlushError, subprocess.TimeoutExpired) as error:
+        if isinstance(error, subprocess.TimeoutExpired):
+            error = FlushError(f"{error.cmd[0]} timed out after {error.timeout} s")
+        return name, lines, error
+    return name, lines, None
+
+
+def run_group(level, library, chains, cycles, work, full, log):
+    work.mkdir(parents=True, exist_ok=True)
     if full:
         netlists = list(level.netlists.values())
         cells = {instance.cell for module in level.modules.values() for instance in module.instances.values()}
     else:
-        cones = shift_cone(level, library)
+        cones, members = shift_cone(level, library, chains)
         netlists = []
         cells = set()
         for name, cone in cones.items():
             module = level.modules[name]
             netlists.append(work / f"{name}_shift.v")
-            write_cone(module, cone, netlists[-1])
-            cells |= {module.instances[kept].cell for kept in cone.kept}
-            log(f"{name}: {len(cone.kept)} of {len(module.instances)} instances on the shift path")
+            write_cone(module, cone, members[name], netlists[-1])
+            cells |= {module.instances[kept].cell for kept in cone.kept | members[name]}
+            log(f"{name}: {len(cone.kept | members[name])} of {len(module.instances)} instances on the shift path")
     sources = []
     for cell in sorted(cells):
         if cell in library.macros and library.macros[cell] not in sources:
@@ -581,10 +642,10 @@ def simulate(level, library, work, full, log):
         elif cell not in library.outputs and cell not in level.modules:
             fail(f"no simulation model for cell {cell}")
 
-    write_dut(level, work / "scan_flush_dut.svh")
+    write_dut(level, chains, cycles, work / "scan_flush_dut.svh")
     compile_command = ["iverilog", "-g2012", "-o", str(work / "scan_flush.vvp"), "-s", "scan_flush_tb",
                        "-I", str(work), str(TB / "scan_flush_tb.sv"), str(TB / "scan_cells.v"),
-                       str(work / "asap7_cells.v")] + [str(path) for path in sources + netlists]
+                       str(work.parent / "asap7_cells.v")] + [str(path) for path in sources + netlists]
     started = time.monotonic()
     with open(work / "iverilog.log", "w") as output:
         result = subprocess.run(compile_command, stdout=output, stderr=subprocess.STDOUT, timeout=TIMEOUT)
@@ -597,7 +658,7 @@ def simulate(level, library, work, full, log):
     log(f"compile {compiled - started:.1f} s, shift {time.monotonic() - compiled:.1f} s")
     if result.returncode != 0:
         fail(f"vvp exited with {result.returncode}, see {work / 'scan_flush.log'}")
-    return judge(work / "scan_flush.log", level.chains, log)
+    judge(work / "scan_flush.log", chains, cycles, log)
 
 
 def first_error(path):
@@ -613,7 +674,7 @@ CHAIN_ERRORS = re.compile(r"CHAIN (\d+) state_errors (\d+) out_errors (\d+)")
 FINISH = re.compile(r".*: \$finish called at \d+ \(1ps\)")
 
 
-def judge(path, chains, log):
+def judge(path, chains, cycles, log):
     by_number = {chain.number: chain for chain in chains}
     summary = None
     verdicts = []
@@ -639,12 +700,10 @@ def judge(path, chains, log):
             fail(f"{path}: unexpected simulator output {line!r}")
     if summary is None or len(verdicts) != 1:
         fail(f"{path}: no summary and verdict from the testbench")
-    want = expected_counts(chains)
+    want = expected_counts(chains, cycles)
     if summary[:5] != want:
         fail(f"{path}: the testbench made {summary[:5]} (chains, flops, cycles, state and scan_out checks), "
              f"expected {want}")
-    log(f"{summary[0]} chains, {summary[1]} flops, {summary[2]} shift cycles, "
-        f"{summary[3]} state and {summary[4]} scan_out comparisons")
     if summary[5] or summary[6] or verdicts[0] != "SCAN FLUSH PASS":
         for problem in problems:
             log("  " + problem)
@@ -720,7 +779,7 @@ def bad_run(case, args, library, work, netlist_path):
         case_args.listing = case_work / "scan_chains.txt"
         case_args.listing.write_text(listing_text)
     try:
-        flush(case_args, library, case_work, lambda message: lines.append(f"  {message}"))
+        flush(case_args, library, case_work, lambda message: lines.append(f"  {message}"), 1)
     except MismatchError as error:
         lines.append(f"bad input {name} failed as it must: {error}")
         return name, True, lines
@@ -735,7 +794,7 @@ def bad_run(case, args, library, work, netlist_path):
 
 
 # A database is written out once, and later runs take the netlist.
-def flush(args, library, work, log):
+def flush(args, library, work, log, jobs):
     args.netlist = netlist_from(args.netlist, work / "netlist", log)
     if args.level == "bank":
         level = bank_level(args.netlist, args.listing)
@@ -747,7 +806,7 @@ def flush(args, library, work, log):
     check_chains(level, library)
     for chain in level.chains:
         log(f"chain {chain.number}: {chain.length} flops on {chain.clock}")
-    simulate(level, library, work / "sim", args.full, log)
+    simulate(level, library, work / "sim", args.full, jobs, log)
     return level
 
 
@@ -761,7 +820,7 @@ def main():
     parser.add_argument("--out", required=True, help="work folder, emptied first")
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift path")
     parser.add_argument("--bad", action="store_true", help="also run the bad inputs, each of which must fail")
-    parser.add_argument("--jobs", type=int, default=2, help="bad inputs simulated at once")
+    parser.add_argument("--jobs", type=int, default=2, help="simulations run at once")
     args = parser.parse_args()
 
     work = Path(args.out).resolve()
@@ -775,7 +834,7 @@ def main():
     started = time.monotonic()
     try:
         library = Library()
-        level = flush(args, library, work / "clean", log)
+        level = flush(args, library, work / "clean", log, args.jobs)
         log(f"PASS in {time.monotonic() - started:.1f} s")
         if not args.bad:
             return 0

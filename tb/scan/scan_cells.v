@@ -35,7 +35,7 @@ endprimitive
 // The flop output moves 50 ps after the clock edge. The clock tree has no
 // delay here, so a flop behind more buffers would otherwise capture the new
 // value of its predecessor in the same edge. Primitives rather than an
-// always block, because Icarus runs them about a quarter faster.
+// always block, because Icarus runs them faster.
 `define SCAN_FLOP(cell) \
 module cell (QN, D, SE, SI, CLK); \
   output QN; \
@@ -46,15 +46,27 @@ module cell (QN, D, SE, SI, CLK); \
 endmodule
 
 // Latch open while the clock is low, as in the library cell.
+primitive scan_flush_latch (q, clk, d);
+  output q;
+  reg q;
+  input clk, d;
+  table
+    0 0 : ? : 0;
+    0 1 : ? : 1;
+    1 ? : ? : -;
+    x 0 : 0 : 0;
+    x 1 : 1 : 1;
+  endtable
+endprimitive
+
 `define CLOCK_GATE(cell) \
 module cell (GCLK, ENA, SE, CLK); \
   output GCLK; \
   input ENA, SE, CLK; \
-  reg enable; \
-  always @(CLK or ENA or SE) \
-    if (CLK === 1'b0) enable <= ENA | SE; \
-    else if (CLK !== 1'b1) enable <= 1'bx; \
-  assign GCLK = CLK & enable; \
+  wire request, enable; \
+  or (request, ENA, SE); \
+  scan_flush_latch hold (enable, CLK, request); \
+  and (GCLK, CLK, enable); \
 endmodule
 
 // LVT

@@ -3,15 +3,15 @@
 
 module scan_flush_tb;
 
-  // Generated for the netlist and listing under test: CHAINS, TOTAL,
-  // MAX_LENGTH, EXTRA, chain_offset(), chain_length(), the instance and
-  // the state vector of every listed flop in chain order.
+  // Generated for the netlist and the chains under test: PORTS, CHAINS,
+  // TOTAL, CYCLES, chain_port(), chain_offset(), chain_length(), the
+  // instance and the state vector of every listed flop in chain order.
   `include "scan_flush_dut.svh"
 
-  // Every position is checked over at least EXTRA cycles after it fills.
-  // Any 21 bits of the 20-bit LFSR stream occur once in its period and
-  // never complemented, so a flop in the wrong place cannot match.
-  localparam int CYCLES = MAX_LENGTH + EXTRA;
+  // CYCLES leaves every position at least 64 cycles of checks after it
+  // fills. Any 21 bits of the 20-bit LFSR stream occur once in its period
+  // and never complemented, so a flop in the wrong place cannot match.
+  // Each scan port has its own stretch of the stream.
   localparam int SPACING = CYCLES;
   localparam int REPORT_LIMIT = 6;
   localparam real HALF_PERIOD = 5.0;  // 100 MHz shift
@@ -39,7 +39,7 @@ module scan_flush_tb;
     expected = ~(expected << 1);
     valid = valid << 1;
     for (int c = 0; c < CHAINS; c++) begin
-      expected[chain_offset(c)] = ~scan_in[c];
+      expected[chain_offset(c)] = ~scan_in[chain_port(c)];
       valid[chain_offset(c)] = 1'b1;
     end
   endtask
@@ -58,7 +58,7 @@ module scan_flush_tb;
           for (int p = 0; p < chain_length(c) && state_reports[c] < REPORT_LIMIT; p++) begin
             if (mismatch[chain_offset(c) + p] !== 1'b0) begin
               $display("MISMATCH chain %0d position %0d cycle %0d expected %b got %b",
-                       c, p, cycle, expected[chain_offset(c) + p], state[chain_offset(c) + p]);
+                       chain_port(c), p, cycle, expected[chain_offset(c) + p], state[chain_offset(c) + p]);
               state_reports[c]++;
             end
           end
@@ -71,10 +71,10 @@ module scan_flush_tb;
       last = chain_offset(c) + chain_length(c) - 1;
       if (valid[last]) begin
         out_checks++;
-        if (scan_out[c] !== expected[last]) begin
+        if (scan_out[chain_port(c)] !== expected[last]) begin
           if (out_errors[c] < REPORT_LIMIT)
             $display("MISMATCH chain %0d scan_out cycle %0d expected %b got %b",
-                     c, cycle, expected[last], scan_out[c]);
+                     chain_port(c), cycle, expected[last], scan_out[chain_port(c)]);
           out_errors[c]++;
         end
       end
@@ -87,6 +87,7 @@ module scan_flush_tb;
     out_checks = 0;
     expected = '0;
     valid = '0;
+    scan_in = '0;
     for (int c = 0; c < CHAINS; c++) begin
       state_errors[c] = 0;
       state_reports[c] = 0;
@@ -95,8 +96,8 @@ module scan_flush_tb;
         chain_mask[c][chain_offset(c) + p] = 1'b1;
       out_errors[c] = 0;
       stream[c] = 20'h00001;
-      repeat (c * SPACING) stream[c] = advance(stream[c]);
-      scan_in[c] = stream[c][19];
+      repeat (chain_port(c) * SPACING) stream[c] = advance(stream[c]);
+      scan_in[chain_port(c)] = stream[c][19];
     end
     clk = 1'b0;
     #(HALF_PERIOD);
@@ -110,7 +111,7 @@ module scan_flush_tb;
       clk = 1'b0;
       for (int c = 0; c < CHAINS; c++) begin
         stream[c] = advance(stream[c]);
-        scan_in[c] = stream[c][19];
+        scan_in[chain_port(c)] = stream[c][19];
       end
       #(HALF_PERIOD);
     end
@@ -122,7 +123,7 @@ module scan_flush_tb;
       total_state_errors += state_errors[c];
       total_out_errors += out_errors[c];
       if (state_errors[c] != 0 || out_errors[c] != 0)
-        $display("CHAIN %0d state_errors %0d out_errors %0d", c, state_errors[c], out_errors[c]);
+        $display("CHAIN %0d state_errors %0d out_errors %0d", chain_port(c), state_errors[c], out_errors[c]);
     end
     $display("SUMMARY chains %0d flops %0d cycles %0d state_checks %0d out_checks %0d state_errors %0d out_errors %0d",
              CHAINS, TOTAL, CYCLES, state_checks, out_checks, total_state_errors, total_out_errors);
