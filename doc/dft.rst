@@ -116,17 +116,18 @@ Bad inputs
 ~~~~~~~~~~
 
 ``scan-flush-bad`` runs the clean partition and then five copies, each
-changed at chain 0, positions 599 and 600. Each must fail in the shift,
-and a failure before the shift counts as a miss. The results below are
-from the partition's global-routed database (``5_1_grt.odb``).
+changed at chain 0, positions 599 and 600. The exchange rotates the SI
+connections of three flops, so that the two trade places. Each copy must
+fail in the shift, and a failure before the shift counts as a miss. The
+results below are from the partition's global-routed database
+(``5_1_grt.odb``).
 
 ======================================= =============== =================
 bad input                               cycles with a   cycles with a
                                         state mismatch  scan_out mismatch
 ======================================= =============== =================
 SI pins of the two flops swapped        664             55
-the two flops exchanged (three SI       371             0
-pins rotated)
+the two flops exchanged                 371             0
 SI of the first flop left open          664             65
 SI of the first flop tied low           664             60
 the two names swapped in the listing    371             0
