@@ -55,6 +55,7 @@ module gyor_vmu_tb;
   // which the unit must ignore while it is in reset.
   bit reset_noise = 0;
   logic test_mode_drive = 0;
+  bit test_mode_port_low = 0;   // bad-input mode: the port stays low while the checks expect test mode
   bit in_reset = 1;
   int reset_edges = 0;
   logic [6:0] noise = '0;
@@ -80,7 +81,7 @@ module gyor_vmu_tb;
     .pclk(pclk),
     .presetn(presetn),
     .scan_en(1'b0),
-    .test_mode(test_mode_drive),
+    .test_mode(test_mode_drive && !test_mode_port_low),
     .scan_in('0),
     .scan_out(scan_out),
     .seq_valid(seq_valid),
@@ -874,6 +875,7 @@ module gyor_vmu_tb;
     flush_all(1);
     quiesce();
     void'(compare_memory());
+    check_model_chances();
     note($sformatf("%0d beats, %0d checked for exact hit timing, %0d returns, %0d faults, %0d L2 reads, %0d walks",
                    stat_beats, stat_exact_beats, stat_returns, stat_faults, l2_reads, walks));
     note($sformatf("beats by n: %0d %0d %0d %0d", stat_n[1], stat_n[2], stat_n[3], stat_n[4]));
@@ -2523,6 +2525,7 @@ module gyor_vmu_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    test_mode_port_low = $test$plusargs("test_mode_port_low");
     seed_random(seed);
     drive_delay = clk_period * 0.2;
     pclk_phase = real'(urange(0, 9999)) / 1000.0;

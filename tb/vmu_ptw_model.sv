@@ -23,11 +23,14 @@ module vmu_ptw_model
   longint unsigned rng_state;
 
   function automatic int draw(int lo, int hi);
-    return lo + int'((next_random(rng_state) >> 16) % longint'(hi - lo + 1));
+    rng_state = next_random(rng_state);
+    return lo + int'((rng_state >> 16) % longint'(hi - lo + 1));
   endfunction
 
   function automatic bit draw_chance(int percent);
-    return draw(0, 99) < percent;
+    bit yes = draw(0, 99) < percent;
+    count_chance(percent, yes);
+    return yes;
   endfunction
 
   initial begin

@@ -99,12 +99,32 @@ package vmu_ref_pkg;
   endfunction
 
   // Own streams for the models, so that their draws do not depend on the order in
-  // which processes run at a clock edge.
-  function automatic longint unsigned next_random(inout longint unsigned state);
+  // which processes run at a clock edge. The caller stores the returned state,
+  // because an inout argument's update was lost in the Verilator 5.046 build when
+  // the draw came from inside another function, and every draw_chance gave 1.
+  function automatic longint unsigned next_random(longint unsigned state);
     state ^= state << 13;
     state ^= state >> 7;
     state ^= state << 17;
     return state;
+  endfunction
+
+  // A stream that gives the same answer to every even chance is stuck, which
+  // the end of a run reports.
+  int unsigned model_chances = 0;
+  int unsigned model_chance_yes = 0;
+
+  function automatic void count_chance(int percent, bit yes);
+    if (percent >= 25 && percent <= 75) begin
+      model_chances++;
+      model_chance_yes += int'(yes);
+    end
+  endfunction
+
+  function automatic void check_model_chances();
+    if (model_chances >= 200 && (model_chance_yes < model_chances / 10 || model_chance_yes > model_chances - model_chances / 10)) begin
+      fail($sformatf("the models' random streams are stuck: %0d of %0d even chances gave 1", model_chance_yes, model_chances));
+    end
   endfunction
 
   function automatic longint unsigned stream_seed(int stream);
