@@ -36,8 +36,9 @@ FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/floorplan_size.tcl 
   flow/scripts/pin_rows.tcl flow/scripts/macro_rows.tcl
 PLACE_SCRIPTS := flow/scripts/place_repair.tcl flow/scripts/region_members.tcl \
   flow/scripts/report_placed.tcl
-CLOCK_SCRIPTS := flow/backend.mk flow/scripts/macro_clocks.tcl flow/scripts/post_cts.tcl
-FINAL_SCRIPTS := flow/scripts/final_settings.tcl
+CLOCK_SCRIPTS := flow/backend.mk flow/scripts/macro_clocks.tcl flow/scripts/gate_balance.tcl \
+  flow/scripts/post_cts.tcl
+FINAL_SCRIPTS := flow/finish.mk flow/scripts/final_settings.tcl
 
 INPUTS_platform := flow/setup_platform.sh
 INPUTS_bank-synth := $(RTL) $(COMMON_FLOW) flow/vmu_bank/config.mk
@@ -56,7 +57,13 @@ INPUTS_top-floorplan := flow/gyor_vmu/floorplan.tcl flow/gyor_vmu/pins.tcl \
 INPUTS_top-gp := flow/place.mk flow/gyor_vmu/place.mk flow/gyor_vmu/place.tcl flow/scripts/scan_stitch.tcl
 INPUTS_top-place := $(PLACE_SCRIPTS)
 INPUTS_top-cts := flow/gyor_vmu/backend.mk flow/gyor_vmu/clock.tcl $(CLOCK_SCRIPTS)
-INPUTS_top-final := $(FINAL_SCRIPTS)
+INPUTS_top-final := flow/gyor_vmu/finish.mk $(FINAL_SCRIPTS)
+
+# The top follows the partition's views by content: its floorplan needs
+# only the abstract, its clock tree and timing the Liberty views.
+INPUTS_bank-lef = $(BANK_RESULTS)/vmu_bank.lef
+INPUTS_bank-libs = $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib \
+  $(BANK_RESULTS)/vmu_bank_clock_slow.txt
 
 # ==============================================================================
 # PLATFORM
@@ -88,7 +95,7 @@ $(2)/3_place.odb: $(2)/3_3_place_gp.odb $(STAMPS)/$(1)-place.sha
 	$(3) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(3) RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run
 
-$(2)/4_cts.odb: $(2)/3_place.odb $(STAMPS)/$(1)-cts.sha
+$(2)/4_cts.odb: $(2)/3_place.odb $(STAMPS)/$(1)-cts.sha $(5)
 	$(3) do-4_1_cts do-4_cts
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb
@@ -136,12 +143,15 @@ $(BANK_RESULTS)/vmu_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-views
 
 $(BANK_RESULTS)/vmu_bank.lef: $(BANK_RESULTS)/vmu_bank_slow.lib
 
+$(STAMPS)/bank-lef.sha: $(BANK_RESULTS)/vmu_bank.lef
+$(STAMPS)/bank-libs.sha: $(BANK_VIEWS)
+
 # ==============================================================================
 # TOP
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/gyor_vmu/config.mk WORK_HOME=$(BUILD)/gyor_vmu BANK_VIEWS=1
 TOP_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/base
 
-$(eval $(call level_stages,top,$(TOP_RESULTS),$(TOP),$(BANK_VIEWS)))
+$(eval $(call level_stages,top,$(TOP_RESULTS),$(TOP),$(STAMPS)/bank-lef.sha,$(STAMPS)/bank-libs.sha))
 
 .PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
@@ -153,6 +163,29 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# ==============================================================================
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each, then
+# the own scripts: flat timing and clock arrival, layout figures and the
+# scan shift through every chain. It takes hours and runs outside CI.
+.PHONY: signoff signoff-bank signoff-top power-sources
+signoff: signoff-bank signoff-top
+	$(MAKE) --no-print-directory measure scan-flush-bank scan-flush-top
+
+signoff-bank: $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)
+	signoff run signoff/vmu_bank.toml
+
+signoff-top: $(TOP_RESULTS)/6_final.gds signoff-bank
+	signoff run signoff/gyor_vmu.toml
+
+# The top's supply feed points follow its M9 straps. The file is committed.
+power-sources: $(TOP_RESULTS)/2_floorplan.odb
+	ODB=$< OUT=signoff/gyor_vmu.power.toml BUMP_PITCH=50 PAD=16 \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+include mk/measure.mk
+include mk/scan.mk
 
 # ==============================================================================
 # CHECKS

@@ -46,3 +46,4 @@ export MIN_ROUTING_LAYER = M2
 # not redo synthesis.
 include $(PROJECT_DIR)/flow/place.mk
 include $(PROJECT_DIR)/flow/backend.mk
+include $(PROJECT_DIR)/flow/finish.mk

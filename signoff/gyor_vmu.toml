@@ -1,5 +1,10 @@
-include = ["signoff/gyor_vmu.limits.toml", "signoff/coverage_top.toml"]
+include = ["signoff/gyor_vmu.limits.toml", "signoff/coverage_top.toml", "signoff/gyor_vmu.power.toml"]
 design = "design.json"
+
+[files]
+synth = "build/gyor_vmu/results/asap7/gyor_vmu/base/1_2_yosys.v"
+odb = "build/gyor_vmu/results/asap7/gyor_vmu/base/6_final.odb"
+gds = "build/gyor_vmu/results/asap7/gyor_vmu/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +28,9 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "vmu_bank"
+lef = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank.lef"
+gds = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.gds"
+lib = { slow = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank_slow.lib", fast = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank_fast.lib" }
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

@@ -1,6 +1,11 @@
 include = ["signoff/vmu_bank.limits.toml", "signoff/coverage_bank.toml"]
 design = "designs/vmu_bank.json"
 
+[files]
+synth = "build/vmu_bank/results/asap7/vmu_bank/base/1_2_yosys.v"
+odb = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.odb"
+gds = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["flow/vmu_bank/func.sdc"]

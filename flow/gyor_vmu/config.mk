@@ -47,3 +47,4 @@ export MAX_ROUTING_LAYER = M7
 
 include $(LEVEL_DIR)/place.mk
 include $(LEVEL_DIR)/backend.mk
+include $(LEVEL_DIR)/finish.mk

@@ -6,6 +6,10 @@ if { [info procs match_taps] != "" } {
   match_taps
 }
 
+# CLOCK GATES
+source $::env(FLOW_SCRIPTS)/gate_balance.tcl
+balance_gates clk 8 6
+
 # Port budgets count from the mean clock arrival, which is known only once
 # the tree is built, so the level's SDC is read again before repair. The
 # flow has unset SDC_FILE by this stage, hence FLOW_SDC.

@@ -1,0 +1,2 @@
+# GDS
+export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
