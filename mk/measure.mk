@@ -33,6 +33,7 @@ MEASURE_LIBS_SS = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f scripts/
 MEASURE_LIBS_FF = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f scripts/measure/platform_libs.mk LIST=BC_NLDM_LIB_FILES)
 MEASURE_MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_64x28 fakeram7_128x64,$(MEASURE_PLATFORM)/lib/NLDM/$(macro).lib)
 MEASURE_STA := sta -no_splash -exit
+MEASURE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 MEASURE_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
 # Environment of one flat session: $(1) is the corner, $(2) the mode.
@@ -43,18 +44,18 @@ measure_flat_env = CORNER=$(1) MODE=$(2) SDC=flow/gyor_vmu/$(2).sdc \
   ALLOWED_NEGATIVE_PS=$(MEASURE_ALLOWED_NEGATIVE_PS) INSERTION_LIMIT_PS=$(MEASURE_INSERTION_LIMIT_PS) \
   SKEW_LIMIT_PS=$(MEASURE_SKEW_LIMIT_PS)
 
-MEASURE_TARGETS := measure-flat-SS-func measure-flat-FF-func measure-flat-SS-shift measure-flat-FF-shift \
-  measure-layout-bank measure-layout-top
+MEASURE_FLAT_TARGETS := measure-flat-SS-func measure-flat-FF-func measure-flat-SS-shift measure-flat-FF-shift
+MEASURE_TARGETS := $(MEASURE_FLAT_TARGETS) measure-layout-bank measure-layout-top
 
 .PHONY: measure measure-all $(MEASURE_TARGETS)
 measure:
 	mkdir -p $(MEASURE_OUT)
-	status=0; $(MAKE) --no-print-directory -k -j2 measure-all || status=$$?; \
+	status=0; $(MEASURE_MAKE) -k -j2 measure-all || status=$$?; \
 	scripts/measure/summary.sh $(MEASURE_OUT) | tee $(MEASURE_OUT)/summary.txt || status=1; exit $$status
 
 measure-all: $(MEASURE_TARGETS)
 
-measure-flat-%:
+$(MEASURE_FLAT_TARGETS): measure-flat-%:
 	mkdir -p $(MEASURE_OUT)
 	rm -f $(MEASURE_OUT)/flat_$*.rpt
 	env $(call measure_flat_env,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
@@ -141,7 +142,7 @@ measure-early-inputs:
 	PLATFORM_DIR=$(MEASURE_PLATFORM) $(MEASURE_OPENROAD) scripts/measure/write_level.tcl
 
 measure-early: measure-early-inputs
-	$(MAKE) --no-print-directory measure $(MEASURE_EARLY_VARS)
+	$(MEASURE_MAKE) measure $(MEASURE_EARLY_VARS)
 
 measure-early-bad: measure-early-inputs
-	$(MAKE) --no-print-directory measure-bad $(MEASURE_EARLY_VARS)
+	$(MEASURE_MAKE) measure-bad $(MEASURE_EARLY_VARS)

@@ -159,13 +159,12 @@ foreach name $partitions {
   }
 }
 
-progress "annotation"
 # Drivers without parasitics are allowed only where nothing is loaded: the
-# open scan inputs and the spare macro outputs. Beyond a few hundred the
-# count alone fails, because each load check walks the hierarchy.
+# tree's dummy loads, the open scan inputs and the spare macro outputs.
+# The search stops at 20 loaded ones, because on a wrong SPEF it takes
+# longer than the timing.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-progress "annotation reported"
-set unannotated {}
+set unannotated 0
 set loaded {}
 set section ""
 foreach line [split $annotation "\n"] {
@@ -173,36 +172,31 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set name [string trim $line]
-  if { $name != "" && $section != "" } {
-    lappend unannotated [list $name $section]
+  if { $name == "" || $section == "" } {
+    continue
   }
-}
-if { [llength $unannotated] > 200 } {
-  item 0 parasitics "[llength $unannotated] drivers unannotated, too many to look for their loads"
-} else {
-  foreach entry $unannotated {
-    lassign $entry name section
-    set pin [sta::find_pin $name]
-    if { $pin == "NULL" } {
-      lappend loaded "$name (not found)"
-      continue
-    }
-    set loads 0
-    set connected [$pin connected_pin_iterator]
-    while { [$connected has_next] } {
-      set other [$connected next]
-      if { $other != $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
-        incr loads
-      }
-    }
-    $connected finish
-    if { $loads > 0 } {
+  incr unannotated
+  if { [llength $loaded] >= 20 } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" } {
+    lappend loaded "$name (not found)"
+    continue
+  }
+  set connected [$pin connected_pin_iterator]
+  while { [$connected has_next] } {
+    set other [$connected next]
+    if { $other != $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port]) } {
       lappend loaded "$name ($section)"
+      break
     }
   }
-  item [expr { [llength $loaded] == 0 }] parasitics \
-    "[llength $unannotated] drivers unannotated, [llength $loaded] of them loaded[expr { [llength $loaded] ? {: } : {} }][join [lrange $loaded 0 4] {, }]"
+  $connected finish
 }
+set shown [expr { [llength $loaded] < 20 ? [llength $loaded] : "20 or more" }]
+item [expr { [llength $loaded] == 0 }] parasitics \
+  "$unannotated drivers without parasitics, $shown of them loaded[expr { [llength $loaded] ? {: } : {} }][join [lrange $loaded 0 4] {, }]"
 
 progress "constraints"
 # CONSTRAINTS
