@@ -54,6 +54,10 @@ endpoint. Every OpenSTA warning fails the run, except message 1010 (no
 common period of ``clk`` and ``pclk``), because every path between the two
 clocks is bounded by ``set_max_delay``.
 
+With ``MEASURE_CLOCK_TREE_BUILT=0`` the SDC is read with ideal clocks, for
+a top that has no tree yet. The clock arrival is then not measured, and
+the functional sessions fail on it.
+
 Note that ``/opt/signoff/sdc.tcl`` finds no database in ``sta``, so it
 takes the port-budget reference from every register of the clock,
 including the partitions' flops and the macros. The report gives that
@@ -146,7 +150,13 @@ each level's netlist without its physical-only cells, and its parasitics
 with ``estimate_parasitics -placement`` and the platform's wire figures.
 That SPEF has one set of values, which serves both corners. The placed top
 has no clock tree, so its clock figures mean nothing until the tree is
-built.
+built, and its timing is best read with ideal clocks.
+
+We checked the flat session against the flow on the placed top
+(``3_place.odb``) and the partition after its first tree (``4_cts.odb``).
+With ideal clocks and the top's SDC alone, the path from
+``u_agu/beat_va[61]`` to ``u_request/token_now`` came out at -6.5 ps at SS,
+exactly as in the top's own placement report.
 
 Weaknesses
 ----------

@@ -19,6 +19,9 @@ MEASURE_TOP_SPEF_FF ?= $(MEASURE_SIGNOFF)/gyor_vmu/parasitics/FF.spef
 MEASURE_BANK_DB ?= $(MEASURE_BANK_RESULTS)/6_final.odb
 MEASURE_TOP_DB ?= $(MEASURE_TOP_RESULTS)/6_final.odb
 
+# 0 times ideal clocks, for a top that has no tree yet.
+MEASURE_CLOCK_TREE_BUILT ?= 1
+
 # The plan's limits. Utilization may rise six points over the floorplan's
 # target, as the floorplan check allows after buffering.
 MEASURE_ALLOWED_NEGATIVE_PS ?= 0
@@ -42,7 +45,7 @@ measure_flat_env = CORNER=$(1) MODE=$(2) SDC=flow/gyor_vmu/$(2).sdc \
   BANK_NETLIST=$(MEASURE_BANK_NETLIST) TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
   BANK_SPEF=$(MEASURE_BANK_SPEF_$(1)) TOP_SPEF=$(MEASURE_TOP_SPEF_$(1)) \
   ALLOWED_NEGATIVE_PS=$(MEASURE_ALLOWED_NEGATIVE_PS) INSERTION_LIMIT_PS=$(MEASURE_INSERTION_LIMIT_PS) \
-  SKEW_LIMIT_PS=$(MEASURE_SKEW_LIMIT_PS)
+  SKEW_LIMIT_PS=$(MEASURE_SKEW_LIMIT_PS) CLOCK_TREE_BUILT=$(MEASURE_CLOCK_TREE_BUILT)
 
 MEASURE_FLAT_TARGETS := measure-flat-SS-func measure-flat-FF-func measure-flat-SS-shift measure-flat-FF-shift
 MEASURE_TARGETS := $(MEASURE_FLAT_TARGETS) measure-layout-bank measure-layout-top
@@ -125,7 +128,7 @@ measure-bad:
 # parasitics then serves both corners.
 MEASURE_BANK_STAGE ?= 4_cts
 MEASURE_TOP_STAGE ?= 3_place
-MEASURE_EARLY := $(MEASURE)/early
+MEASURE_EARLY ?= $(MEASURE)/early
 MEASURE_EARLY_VARS = MEASURE_OUT=$(MEASURE_EARLY) \
   MEASURE_BANK_NETLIST=$(MEASURE_EARLY)/inputs/vmu_bank.v MEASURE_TOP_NETLIST=$(MEASURE_EARLY)/inputs/gyor_vmu.v \
   MEASURE_BANK_SPEF_SS=$(MEASURE_EARLY)/inputs/vmu_bank.spef MEASURE_BANK_SPEF_FF=$(MEASURE_EARLY)/inputs/vmu_bank.spef \

@@ -92,6 +92,7 @@ set insertion_limit [setting INSERTION_LIMIT_PS 595]
 set skew_limit [setting SKEW_LIMIT_PS 100]
 set path_count [setting PATHS 10]
 set partitions [setting PARTITIONS "u_bank0 u_bank1 u_bank2 u_bank3"]
+set tree_built [setting CLOCK_TREE_BUILT 1]
 
 set log [setting LOG]
 file mkdir [file dirname $log]
@@ -102,7 +103,7 @@ say "top netlist    $top_netlist"
 say "bank netlist   $bank_netlist"
 say "top SPEF       $top_spef"
 say "bank SPEF      $bank_spef (read once for each of $partitions)"
-say "constraints    $sdc, with ::clock_tree_built 1"
+say "constraints    $sdc, with ::clock_tree_built $tree_built"
 say ""
 
 foreach file [concat $libs $bank_netlist $top_netlist $bank_spef $top_spef $sdc] {
@@ -201,11 +202,13 @@ item [expr { [llength $loaded] == 0 }] parasitics \
 progress "constraints"
 # CONSTRAINTS
 # The port budgets count from the mean clock arrival once the tree is built.
-set ::clock_tree_built 1
+set ::clock_tree_built $tree_built
 if { [catch { read_sdc $sdc } message] } {
   stop constraints "$sdc: $message"
 }
-set_propagated_clock [all_clocks]
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
+}
 
 # The bank's macros have typical views only. The top's SDC derates its own
 # TLB macro, and the bank's SDC, not read here, derates the bank's macros.
@@ -307,7 +310,7 @@ proc pin_latencies { pin } {
   return $found
 }
 
-if { $mode == "func" } {
+if { $mode == "func" && $tree_built } {
   set unclocked {}
   set ideal 0
   set flops {}
@@ -384,83 +387,9 @@ if { $mode == "func" } {
     lassign $figures(pclk) insertion skew count
     say "note: pclk [ps $insertion] ps insertion and [ps $skew] ps skew over $count flops, reported only"
   }
-} else {
+} elseif { $mode == "func" } {
   say ""
-  say "note: clock arrival is measured in the functional mode only. With scan_en held at 1"
-  say "      OpenSTA passes no edge through the clock gates, so their flops are untimed here."
-}
-
-finish
-    }
-    if { !$reached } {
-      lappend unclocked $name
-    }
-  }
-
-  say ""
-  say "CLOCK ARRIVAL AT FLOPS, LATE (EARLY IN PARENTHESES), WITH THE SDC'S DERATES"
-  say [format "%-6s %-8s %7s %22s %22s %10s" clock group flops "min ps" "max ps" "spread ps"]
-  foreach clock [lsort [array names late]] {
-    lassign [split $clock ,] clock_name
-    if { [info exists seen($clock_name)] } {
-      continue
-    }
-    set seen($clock_name) 1
-    set all {}
-    foreach group [concat top $partitions] {
-      set names [array names late $clock_name,*]
-      set values {}
-      set early_values {}
-      foreach key $names {
-        set pin_name [string range $key [string length $clock_name,] end]
-        if { $group == [pin_group $pin_name] } {
-          lappend values [list $late($key) $pin_name]
-          if { [info exists early($key)] } {
-            lappend early_values $early($key)
-          }
-        }
-      }
-      if { [llength $values] == 0 } {
-        continue
-      }
-      set values [lsort -real -index 0 $values]
-      lappend all {*}$values
-      set low [lindex $values 0 0]
-      set high [lindex $values end 0]
-      set early_low [tcl::mathfunc::min {*}$early_values]
-      set early_high [tcl::mathfunc::max {*}$early_values]
-      say [format "%-6s %-8s %7d %10s (%8s) %10s (%8s) %10s" $clock_name $group [llength $values] \
-        [ps $low] [ps $early_low] [ps $high] [ps $early_high] [ps [expr { $high - $low }]]]
-    }
-    set all [lsort -real -index 0 $all]
-    set low [lindex $all 0]
-    set high [lindex $all end]
-    set insertion [lindex $high 0]
-    set skew [expr { $insertion - [lindex $low 0] }]
-    say [format "%-6s %-8s %7d %10s %10s %10s" $clock_name all [llength $all] [ps [lindex $low 0]] \
-      [ps $insertion] [ps $skew]]
-    say "       earliest [lindex $low 1]"
-    say "       latest   [lindex $high 1]"
-    set figures($clock_name) [list $insertion $skew [llength $all]]
-  }
-  say ""
-
-  item [expr { [llength $unclocked] == 0 }] clocked_flops \
-    "[llength $unclocked] flops reached by no clock[expr { [llength $unclocked] ? {: } : {} }][join [lrange $unclocked 0 4] {, }]"
-  item [expr { $ideal == 0 }] propagated "$ideal ideal clock arrivals at flops"
-  if { [info exists figures(clk)] } {
-    lassign $figures(clk) insertion skew count
-    item [expr { $insertion * 1e12 <= $insertion_limit }] insertion \
-      "clk [ps $insertion] ps at the latest of $count flops, limit $insertion_limit ps"
-    item [expr { $skew * 1e12 <= $skew_limit }] skew \
-      "clk [ps $skew] ps between the earliest and the latest flop, limit $skew_limit ps"
-  } else {
-    item 0 insertion "clk reaches no flop"
-  }
-  if { [info exists figures(pclk)] } {
-    lassign $figures(pclk) insertion skew count
-    say "note: pclk [ps $insertion] ps insertion and [ps $skew] ps skew over $count flops, reported only"
-  }
+  item 0 clock_arrival "not measured, because the clocks are ideal"
 } else {
   say ""
   say "note: clock arrival is measured in the functional mode only. With scan_en held at 1"
