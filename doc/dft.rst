@@ -29,7 +29,7 @@ gyor_vmu    16-23   clk/pclk not stitched yet                --
 =========== ======= ======== =============================== ========
 
 The partition figures are from its listing in the current build, which
-holds for its placed and global-routed databases alike. Chain ``4b + i`` of
+holds for its placed, global-routed and final netlists alike. Chain ``4b + i`` of
 the top is chain ``i`` of ``u_bank<b>``. The top's own flops (3,895 in its
 synthesized netlist, so about 490 a chain) take chains 16 to 23 once the
 top is placed, and the longest chain of the top stays a partition chain.
@@ -59,8 +59,8 @@ every flop and of the scan outputs. This takes in the scan enable tree,
 the clock tree with its gates, and every hold buffer between a QN and the
 next SI. The D pins of the flops and the ENA pins of the clock gates are
 left open, so a flop whose SE is not high, or a gate whose SE is not,
-turns unknown and fails the check. At the partition this keeps about
-10,700 of 35,900 instances of the global-routed netlist.
+turns unknown and fails the check. At the partition this keeps 10,744
+of the 33,160 instances of the routed netlist.
 
 The combinational cells use the platform's RVT models, copied for LVT and
 SLVT. The scan flops and clock gates have models of their own in
@@ -119,8 +119,9 @@ Bad inputs
 changed at chain 0, positions 599 and 600. The exchange rotates the SI
 connections of three flops, so that the two trade places. Each copy must
 fail in the shift, and a failure before the shift counts as a miss. The
-results below are from the partition's global-routed database
-(``5_1_grt.odb``).
+results below are from the partition's routed netlist (``6_final.v``), and
+the global-routed database gave the same counts. The whole target takes
+about 32 s.
 
 ======================================= =============== =================
 bad input                               cycles with a   cycles with a
@@ -140,11 +141,12 @@ Results
 netlist                             flops   cycles  result   run time
 =================================== ======= ======= ======== ===========
 vmu_bank, 3_place.odb               4,793   1,263   pass     8 s
-vmu_bank, 5_1_grt.odb               4,793   1,263   pass     10 s
+vmu_bank, 5_1_grt.odb               4,793   1,263   pass     11 s
+vmu_bank, 6_final.v                 4,793   1,263   pass     6 s
 =================================== ======= ======= ======== ===========
 
-The run times include writing the netlist from the database. The top has
-not been run, because it is not yet placed.
+The run times of the databases include writing them out as netlists. The
+top has not been run, because it is not yet placed.
 
 Limits
 ~~~~~~
@@ -153,5 +155,5 @@ Limits
   shift timing. Shift timing is the shift mode's static timing at sign-off.
 * Capture is not simulated, and the D paths are cut.
 * ``--full`` simulates every cell instead of the cone, in one simulation.
-  It passed on the partition's global-routed netlist in 22 s, and is far
-  slower at the top.
+  It passed on the partition's routed netlist in 20 s, and is far slower at
+  the top.
