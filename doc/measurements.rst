@@ -91,7 +91,9 @@ Utilization is counted as the plan counts it: standard cells and taps plus
 macros, over the core area. At the top the partitions count as macros by
 their footprint. Fill and decap are never counted. The limit is the
 level's ``TARGET_UTILIZATION`` plus the six points that the floorplan check
-allows after buffering (60% for the partition, 58% for the top).
+allows after buffering (60% for the partition, 58% for the top). On the
+routed partition (``6_final.odb``) the script and sign-off's placement check
+both counted 33,154 cells and 61.29%.
 
 The channel between two neighbouring partitions is the gap between their
 bounding boxes. Exactly four partitions must be found, in one row, inside
