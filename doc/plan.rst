@@ -89,6 +89,35 @@ entries, at most two of them beats. A store beat narrower than 64 bits owes
 keeps the write buffer from draining into that macro pair. The extra cycles
 give its bank one free cycle for each narrow store.
 
+The extra cycles come after the beat, which is not enough on its own. A
+store's word can drain from the second issue cycle after its grant, and a
+64-bit store reads no macro, so a run of 64-bit stores leaves its last two
+words in the buffer. Loads and narrow stores that follow in the same macro
+pair keep them there, and a later narrow beat with three or four stores in
+that bank then finds the buffer full. Its store joins the miss queue and
+the loads behind it in its line lose the hit timing.
+
+``vmu_arbiter`` therefore keeps an upper bound of each bank's write-buffer
+words. Every store granted to the bank adds one, which becomes drainable two
+issue cycles later, and one drainable word is removed in each cycle in which
+the bank is sent nothing or a 64-bit store. Before its first grant, a narrow
+store beat waits at the issue stage while some bank would receive c of its
+stores with the bound plus c above ``STORE_ENTRIES`` (4). Those c stores
+read their macro pair in consecutive cycles, so nothing in that pair drains
+until they have issued. Each waiting cycle is free in every bank and lowers
+the bound by one. The bound stays at 4 or less between beats, so the wait is
+at most c cycles, and c is at most the beat's n. The beat owes those free
+cycles anyway. The owed count keeps running through the wait, so the next
+beat still reaches the issue stage in its own cycle 2. A narrow store beat
+returns nothing unless it faults, and the wait cannot be seen at the ports.
+
+The bound holds only while the bank has no miss work. Fills, victim reads,
+replays and the flush walk can use the free cycles that it counts as
+drains, and a replayed store adds a word that it does not count. A beat
+with a faulting element never waits, because its faults must return in
+cycle 8 + r. In these cases a store can still find the buffer full, and it
+then joins the miss queue as before.
+
 The count uses n of the beat being accepted, which is why the bank bits and
 the same-bank count are formed from the low 8 address bits in the
 acceptance cycle, ahead of the ``seq_ready`` register.

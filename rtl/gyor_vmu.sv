@@ -256,6 +256,8 @@ module gyor_vmu
     .beat_active(beat_active),
     .beat_misalign(beat_misalign),
     .beat_bank(beat_bank),
+    .beat_store(beat_store),
+    .beat_size(beat_size),
     .tlb_need(tlb_need),
     .tlb_hit(tlb_hit),
     .tlb_fault(tlb_fault),

@@ -175,7 +175,8 @@ module vmu_request
   // A store narrower than 64 bits reads its word to merge, which keeps the
   // write buffer from draining into that macro pair. Such a beat owes 2n
   // issue cycles, so each bank gets one free cycle for every narrow store it
-  // takes, and its write buffer cannot fill.
+  // takes. The arbiter may move up to n of those cycles ahead of the beat to
+  // drain older words, and the count runs on through them.
   assign narrow = seq_store & (seq_size != 2'd3);
   assign owed_add = last_narrow ? {last_n, 1'b0} : {1'b0, last_n};
 
