@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
 # Usage: scripts/measure/expect_fail.sh REPORT PATTERN... -- COMMAND...
-# Passes only if COMMAND fails and REPORT then holds every PATTERN.
 set -uo pipefail
 report=$1
 shift

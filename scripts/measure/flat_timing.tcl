@@ -1,7 +1,3 @@
-# Flat timing of gyor_vmu with every vmu_bank copy as logic, one corner
-# and one mode a session, and in the functional mode the clock arrival at
-# every flop.
-
 set failures {}
 set lines {}
 
@@ -134,14 +130,12 @@ if { [catch { link_design -no_black_boxes gyor_vmu } linked] || $linked != 1 } {
   stop link "gyor_vmu does not link without black boxes"
 }
 
-set found {}
 foreach name $partitions {
   set cell [get_cells -quiet $name]
   if { [llength $cell] != 1 || [get_property $cell ref_name] != "vmu_bank" ||
        ![get_property $cell is_hierarchical] } {
     stop partitions "$name is missing or is not a vmu_bank module"
   }
-  lappend found $name
 }
 set copies [llength [get_cells -quiet -filter "ref_name == vmu_bank" *]]
 item [expr { $copies == [llength $partitions] }] partitions \
@@ -218,7 +212,6 @@ if { [llength $memories] } {
   set_timing_derate -late 1.10 -cell_delay $memories
 }
 
-
 progress "slack"
 # SLACK
 say ""
@@ -241,9 +234,9 @@ foreach {kind delay} {setup max hold min} {
   }
 }
 
-set floor [expr { -$allowed * 1e-12 }]
-item [expr { $setup >= $floor }] setup "WNS [ps $setup] ps, allowed down to -$allowed ps"
-item [expr { $hold >= $floor }] hold "WNS [ps $hold] ps, allowed down to -$allowed ps"
+set floor [expr { 0.0 - $allowed * 1e-12 }]
+item [expr { $setup >= $floor }] setup "WNS [ps $setup] ps, allowed down to [ps $floor] ps"
+item [expr { $hold >= $floor }] hold "WNS [ps $hold] ps, allowed down to [ps $floor] ps"
 
 progress "clock arrival"
 # CLOCK ARRIVAL

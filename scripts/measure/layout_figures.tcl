@@ -1,5 +1,3 @@
-# Utilization, partition channels and SLVT share of one level's database.
-
 set failures {}
 set lines {}
 

@@ -1,6 +1,3 @@
-# A copy of a database with one instance moved, as a bad input for the
-# layout figures.
-
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set inst [$block findInst $::env(INSTANCE)]

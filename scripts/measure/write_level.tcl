@@ -1,6 +1,3 @@
-# Netlist and estimated parasitics of a placed level, for flat timing
-# before sign-off has extracted the routed layout.
-
 foreach name {DB LIBS OUT_NETLIST OUT_SPEF PLATFORM_DIR} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     puts "FAIL write_level: $name is not set"
