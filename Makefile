@@ -61,9 +61,9 @@ INPUTS_top-final := flow/gyor_vmu/finish.mk $(FINAL_SCRIPTS)
 
 # The top follows the partition's views by content: its floorplan needs
 # only the abstract, its clock tree and timing the Liberty views.
-INPUTS_bank-lef = $(BANK_RESULTS)/vmu_bank.lef
-INPUTS_bank-libs = $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib \
-  $(BANK_RESULTS)/vmu_bank_clock_slow.txt
+INPUTS_bank-lef = $(BANK_ECO_RESULTS)/vmu_bank.lef
+INPUTS_bank-libs = $(BANK_ECO_RESULTS)/vmu_bank_slow.lib $(BANK_ECO_RESULTS)/vmu_bank_fast.lib \
+  $(BANK_ECO_RESULTS)/vmu_bank_clock_slow.txt
 
 # ==============================================================================
 # PLATFORM
@@ -118,7 +118,7 @@ LEVEL_SDC_top := flow/gyor_vmu/func.sdc
 # PARTITION
 BANK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/vmu_bank/config.mk WORK_HOME=$(BUILD)/vmu_bank
 BANK_RESULTS := $(BUILD)/vmu_bank/results/asap7/vmu_bank/base
-BANK_VIEWS := $(BANK_RESULTS)/vmu_bank.lef $(BANK_RESULTS)/vmu_bank_slow.lib $(BANK_RESULTS)/vmu_bank_fast.lib
+BANK_VIEWS = $(BANK_ECO_RESULTS)/vmu_bank.lef $(BANK_ECO_RESULTS)/vmu_bank_slow.lib $(BANK_ECO_RESULTS)/vmu_bank_fast.lib
 
 $(eval $(call level_stages,bank,$(BANK_RESULTS),$(BANK)))
 
@@ -134,16 +134,39 @@ bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
 bank-views: $(BANK_VIEWS)
 
-# The views come from the routed partition and its extracted parasitics.
-# One session for each corner: with both loaded, the fast view would get
-# the slow clock-to-output.
-$(BANK_RESULTS)/vmu_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-views.sha $(STAMPS)/bank-sdc.sha
-	$(BANK) ABSTRACT_CORNER=$* ABSTRACT_SOURCE=6_final \
+# ECO
+# The last fixes go onto the routed partition as a scripted stage of its
+# own variant, whose final report, GDS and views are the hand-off.
+BANK_ECO = $(BANK) FLOW_VARIANT=eco
+BANK_ECO_RESULTS := $(BUILD)/vmu_bank/results/asap7/vmu_bank/eco
+INPUTS_bank-eco := flow/scripts/eco.tcl
+
+$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
+	mkdir -p $(BANK_ECO_RESULTS)
+	$(BANK_ECO) ECO_SOURCE=$(BANK_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(BANK_ECO_RESULTS)/6_final.odb: $(BANK_ECO_RESULTS)/6_1_fill.odb
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ECO) do-6_report
+
+$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_final.odb
+	$(BANK_ECO) do-gds
+
+.PHONY: bank-eco bank-eco-gds
+bank-eco: $(BANK_ECO_RESULTS)/6_final.odb
+bank-eco-gds: $(BANK_ECO_RESULTS)/6_final.gds
+
+# VIEWS
+# From the partition after its ECO, with its extracted parasitics. One
+# session for each corner: with both loaded, the fast view would get the
+# slow clock-to-output.
+$(BANK_ECO_RESULTS)/vmu_bank_%.lib: $(BANK_ECO_RESULTS)/6_final.odb $(STAMPS)/bank-views.sha $(STAMPS)/bank-sdc.sha
+	$(BANK_ECO) ABSTRACT_CORNER=$* ABSTRACT_SOURCE=6_final \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run
 
-$(BANK_RESULTS)/vmu_bank.lef: $(BANK_RESULTS)/vmu_bank_slow.lib
+$(BANK_ECO_RESULTS)/vmu_bank.lef: $(BANK_ECO_RESULTS)/vmu_bank_slow.lib
 
-$(STAMPS)/bank-lef.sha: $(BANK_RESULTS)/vmu_bank.lef
+$(STAMPS)/bank-lef.sha: $(BANK_ECO_RESULTS)/vmu_bank.lef
 $(STAMPS)/bank-libs.sha: $(BANK_VIEWS)
 
 # ==============================================================================
@@ -173,7 +196,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 signoff: signoff-bank signoff-top
 	$(MAKE) --no-print-directory measure scan-flush-bank scan-flush-top
 
-signoff-bank: $(BANK_RESULTS)/6_final.gds $(BANK_VIEWS)
+signoff-bank: $(BANK_ECO_RESULTS)/6_final.gds $(BANK_VIEWS)
 	signoff run signoff/vmu_bank.toml
 
 signoff-top: $(TOP_RESULTS)/6_final.gds signoff-bank

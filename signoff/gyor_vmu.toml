@@ -28,9 +28,9 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "vmu_bank"
-lef = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank.lef"
-gds = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.gds"
-lib = { slow = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank_slow.lib", fast = "build/vmu_bank/results/asap7/vmu_bank/base/vmu_bank_fast.lib" }
+lef = "build/vmu_bank/results/asap7/vmu_bank/eco/vmu_bank.lef"
+gds = "build/vmu_bank/results/asap7/vmu_bank/eco/6_final.gds"
+lib = { slow = "build/vmu_bank/results/asap7/vmu_bank/eco/vmu_bank_slow.lib", fast = "build/vmu_bank/results/asap7/vmu_bank/eco/vmu_bank_fast.lib" }
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

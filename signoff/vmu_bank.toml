@@ -3,8 +3,29 @@ design = "designs/vmu_bank.json"
 
 [files]
 synth = "build/vmu_bank/results/asap7/vmu_bank/base/1_2_yosys.v"
-odb = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.odb"
-gds = "build/vmu_bank/results/asap7/vmu_bank/base/6_final.gds"
+odb = "build/vmu_bank/results/asap7/vmu_bank/eco/6_final.odb"
+gds = "build/vmu_bank/results/asap7/vmu_bank/eco/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_addr[0]", "l2_req_addr[1]"]
+reason = "the bank does not know its own number; the top fills these two address bits"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_req_id[1]", "l2_req_id[2]"]
+reason = "the request id is the line buffer index, and two line buffers need one bit of the link's three"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no reset synchronizer or test mux; the port keeps the partition's scan interface the same as the top's"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ LEVEL_DIR = $(PROJECT_DIR)/flow/gyor_vmu
 export SYNTH_BLACKBOXES = vmu_bank
 # The bank's RTL is still elaborated, so its macros must be known.
 export LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
-BANK_RESULTS = $(BUILD_DIR)/vmu_bank/results/asap7/vmu_bank/base
+BANK_RESULTS = $(BUILD_DIR)/vmu_bank/results/asap7/vmu_bank/eco
 ifeq ($(BANK_VIEWS),1)
 export ADDITIONAL_LEFS += $(BANK_RESULTS)/vmu_bank.lef
 export SLOW_BLOCK_LIBS = $(BANK_RESULTS)/vmu_bank_slow.lib
