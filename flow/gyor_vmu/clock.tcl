@@ -12,21 +12,36 @@ detach_macro_clocks
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# REGIONS
+# The regions have placed their cells. Clock and repair buffers join no
+# group and cannot be legalized inside one (204 clock buffers in the west
+# end failed), so the regions go before the tree.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
 proc um { value } {
-  expr { round($value * $::dbu) }
+  expr { round($value * [[ord::get_db_tech] getDbUnitsPerMicron]) }
 }
 
 proc place_buffer { name master x y input_net } {
-  set inst [odb::dbInst_create $::block $master $name]
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [um $x] [um $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $::block ${name}_out]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -73,15 +88,15 @@ set root_x [expr { [$root_box xMin] / double($dbu) }]
 set root_y [expr { [$root_box yMin] / double($dbu) }]
 
 # TRUNK
-# North from the corner to the band's middle, then east to the centre,
-# with a buffer every 75 um or less.
+# A buffer at the pin, since the port's driver is weak, then north from the
+# corner to the band's middle and east to the centre, with a buffer every
+# 75 um or less.
+set net [place_buffer clk_root $trunk_master [expr { $root_x + 1.0 }] [expr { $root_y + 1.0 }] $root_net]
 set spacing 75.0
-set points {}
 set north [expr { $band_middle - $root_y }]
 set east [expr { $center_x - $root_x }]
 set length [expr { $north + $east }]
 set stages [expr { int(ceil($length / $spacing)) }]
-set net $root_net
 for { set stage 1 } { $stage <= $stages } { incr stage } {
   set along [expr { $length * $stage / $stages }]
   if { $along <= $north } {
@@ -162,6 +177,9 @@ proc match_taps { } {
     sta::find_timing_cmd 1
     set changed 0
     foreach index {0 1 2 3} bank $::tap_banks {
+      if { ![dict exists $::tap_flops $index] } {
+        continue
+      }
       set target [expr { [rise_arrival $bank/clk] + $insertion }]
       set sum 0.0
       set flops [dict get $::tap_flops $index]

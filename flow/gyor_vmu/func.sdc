@@ -9,11 +9,12 @@ set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
 # MODE
 # Scan is off in functional operation. The flow leaves scan_en free, so
 # that the shift paths from each flop to the next get hold repair, and
-# drops its setup at the functional clock, which belongs to no mode.
+# drops the setup of scan_en and scan_in at the functional clock, which
+# belongs to no mode.
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_in*}]
 }
 # Test mode is off in functional operation, so the reset synchronizers are
 # in the path.

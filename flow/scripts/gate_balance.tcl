@@ -1,8 +1,9 @@
 # The tree builder takes clock gates for macros and balances their tree
 # against the register tree only coarsely, so each gate's registers arrive
 # apart from the ungated ones. Each early gate gets delay buffers ahead of
-# its clock pin, a pass at a time, until its registers' mean arrival lies
-# within the tolerance of the ungated registers' mean.
+# its clock pin, and each late gate moves one buffer up the tree, a pass at
+# a time, until its registers' mean arrival lies within the tolerance of
+# the ungated registers' mean.
 
 proc clock_arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
@@ -84,7 +85,27 @@ proc balance_gates { clock_port tolerance max_passes } {
     utl::info FLW 981 [format "pass %d: ungated at %.1f ps, gates from %.1f to %.1f ps, %d early, %d late" \
       $pass $target [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] \
       [dict size $early] [dict size $late]]
-    if { [dict size $early] == 0 } {
+    if { [dict size $early] + [dict size $late] == 0 } {
+      break
+    }
+    set moved 0
+    dict for {gate mean} $late {
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        continue
+      }
+      set upper_net [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper_net
+      incr moved
+    }
+    if { [dict size $early] == 0 && $moved == 0 } {
       break
     }
     dict for {gate mean} $early {

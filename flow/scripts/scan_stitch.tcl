@@ -141,7 +141,7 @@ proc is_sync_first_stage { inst } {
 }
 
 # STITCH
-set scan_enable [[$block findBTerm scan_en] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain $first_port
 foreach root $roots {
@@ -171,10 +171,17 @@ foreach root $roots {
         $output connect $previous
       }
     }
+    # The port gets a buffer of its own, apart from the logic on the net.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer$chain]
+    $buffer setLocation {*}[[lindex $members end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block scan_out_net$chain]
+    [$buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
     if { $old_net != "NULL" } {
       remove_unloaded $old_net
     }
