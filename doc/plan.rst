@@ -317,3 +317,57 @@ The handshake and snapshot flops are reset by ``presetn`` (through the
 synchronizer of its clock), so a core reset does not disturb a read. The
 minimum reset lengths in the Gyor-VMU interface cover two synchronizer stages and
 the round trip of one toggle in each direction.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, which has only QN, so each stage
+inverts) and every clock gate opens on ``scan_en``. Shift runs at 100 MHz
+on both clocks with ``scan_en`` and ``test_mode`` high. The chains are
+stitched after global placement, in bands 5.4 um high walked east and
+west in turn, and each chain holds the flops of one clock, so no chain
+needs a lockup latch. No chain ends on a synchronizer's first stage.
+
+================ ========= ======== ========= =============================
+level            chains    flops    longest   shift load at 100 MHz
+================ ========= ======== ========= =============================
+partition        4         4,793    1,199     12.0 us
+top, ``clk``     7         3,870    553       5.5 us
+top, ``pclk``    1         48       48        0.5 us
+================ ========= ======== ========= =============================
+
+The partitions' chains pass straight through the top: chain 4b + i of the
+top is chain i of partition b, so the top's 24 chains all load in one
+pass of the longest chain. At four chains a partition the longest chain
+is the partition's, and the load takes 12 us. The top's eight chains go to
+its clocks in proportion to their flops, at least one each, so that its
+chains stay shorter than the partitions'. The chains are
+listed in ``scan_chains.txt`` beside each level's results, and the scan
+shift simulation checks them on the routed netlists.
+
+Clock trees
+-----------
+
+The root of ``clk`` is its pin at the top's southwest corner, and the limits
+are 595 ps of insertion and 100 ps of skew to every flop of both levels.
+
+* The top's tree is placed by its own script: a buffer at the pin, a
+  trunk of BUFx16f every 75 um or less north to the middle of the band
+  under the partitions and east to its centre, and an H-tree of two levels
+  (BUFx12f) with equal branches to one driver under each partition. Each
+  driver feeds its partition's ``clk`` pin and a tap for the top's own
+  sinks nearest to it along x.
+* After the tree is built below the taps, each tap is delayed (BUFx4f, one
+  a pass) until the mean arrival at its registers meets the partition pin's
+  arrival plus the partition's own mean insertion, which the partition's
+  slow view records.
+* Each partition's tree is built by the tree builder from its pin. The
+  builder balances clock gates against the ungated registers only
+  coarsely, so every gate whose registers arrive early gets delay buffers
+  ahead of it and every late gate moves up the tree, until each gate's
+  mean lies within 8 ps of the ungated registers' mean.
+* SRAM clock pins are taken off the builder's macro tree and hung on the
+  nearest leaf that reaches the pin through buffers alone.
+
+The tree is estimated on M5 (19 ohm/um) where the platform assumes
+51 ohm/um.

@@ -1,8 +1,8 @@
 # Last fixes on the routed database: a buffer on each scan output that
-# shares its net with logic, slew and setup repair, and the clock leaves
-# that sign-off reads over their slew limit. Only the nets whose pins
-# changed or moved are routed again. Writes 6_1_fill.odb of the ECO variant,
-# from which the flow's final report and GDS follow.
+# shares its net with logic, a clock buffer of its own for each SRAM, and
+# slew and setup repair. Only the nets whose pins changed or moved are
+# routed again. Writes 6_1_fill.odb of the ECO variant, from which the
+# flow's final report and GDS follow.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -77,37 +77,46 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 990 "$added scan output buffers"
 
+# SRAM CLOCKS
+# An SRAM's clock pin on a register leaf slows that leaf's edge past the
+# 60 ps that sign-off allows at the typical corner (60.9 ps on R1). Each
+# SRAM gets a buffer of its own beside its leaf's driver, fed from the
+# driver's input, so that it keeps its arrival and the leaf loses its load.
+set clock_master [$db findMaster BUFx4f_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  set leaf [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  set name "[$driver getName]_sram"
+  set buffer [odb::dbInst_create $block $clock_master $name]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block ${name}_out]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin disconnect
+  $clock_pin connect $sram_net
+  utl::info FLW 991 "[$inst getName]: own clock buffer beside [$driver getName]"
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
 # Sign-off reads setup up to 15 ps worse than this session's single set of
 # parasitics, and passes hold, so only setup is repaired, with that margin.
 repair_timing -setup -setup_margin 15 -skip_last_gasp
-
-# CLOCK LEAVES
-# Sign-off holds clock pins to 60 ps at the typical corner, which the flow
-# does not load. Typical slew is about two thirds of the worst loaded here,
-# so leaf drivers over 80 ps here are sized up.
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { ![regexp {^BUFx(4f|8)_ASAP7_75t_(L|R|SL)$} $master -> drive vt] } {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if { [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
-    continue
-  }
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    set worst [expr { max($worst, $slew) }]
-  }
-  if { $worst > 80.0 } {
-    set bigger [expr { $drive == "4f" ? "BUFx8" : "BUFx12f" }]
-    $inst swapMaster [$db findMaster ${bigger}_ASAP7_75t_$vt]
-    utl::info FLW 991 [format "%s: %s to %s, leaf slew %.1f ps" [$inst getName] $master $bigger $worst]
-  }
-}
 
 detailed_placement
 check_placement -verbose
