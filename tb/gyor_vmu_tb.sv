@@ -2356,6 +2356,147 @@ module gyor_vmu_tb;
     check_counters_now("queue");
   endtask
 
+  // WRITE-BUFFER HOLD
+  // A run of 64-bit stores leaves its last two words in the bank's write buffer,
+  // and loads of the same macro pair keep them there. The narrow store beat that
+  // follows must still find room for every store it has in that bank, or a store
+  // queues and the loads of its line behind it miss their hit cycle. All lines
+  // are warm and no bank has miss work, so every return is held to hit timing.
+  int wbuf_cases = 0;
+
+  // a word on one macro pair of a bank, and a word in another bank
+  function automatic logic [38:0] pair_word(int bank, int parity);
+    return line_va(urange(0, 3), 4 * urange(0, 15) + bank) + 39'(8 * (2 * urange(0, 3) + parity));
+  endfunction
+
+  function automatic logic [38:0] other_word(int bank);
+    return line_va(urange(0, 3), 4 * urange(0, 15) + (bank + urange(1, 3)) % 4) + 39'(8 * urange(0, 7));
+  endfunction
+
+  // 64-bit stores in lanes first to 3, on one macro pair of consecutive lines of a bank
+  function automatic beat_t wide_stores(int bank, int first, int parity);
+    int quad = urange(first, 12 + first);
+    logic [38:0] va = line_va(urange(0, 3), 4 * quad + bank) + 39'(8 * (2 * urange(0, 3) + parity));
+    return new_beat(1, 1, 3, 4'hF << first, va - 39'(256 * first), 39'd256);
+  endfunction
+
+  // loads with count elements on the pair, from lane first onwards, wrapping
+  function automatic beat_t pair_loads(int bank, int first, int count, int parity);
+    logic [38:0] lanes [4];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      lanes[i] = other_word(bank);
+    end
+    /*verilator unroll_disable*/
+    for (int j = 0; j < count; j++) begin
+      lanes[(first + j) % 4] = pair_word(bank, parity);
+    end
+    return indexed_beat(0, 3, page_va(0), lanes);
+  endfunction
+
+  task automatic wbuf_case(int bank, int first, int variant);
+    beat_t beats [$];
+    int parity = urange(0, 1);
+    int size = urange(0, 2);
+    int stores = 4;
+    int lead = 0;
+    int loads [$];
+    int line = 4 * urange(1, 15) + bank;
+    logic [38:0] x = line_va(urange(0, 3), line);
+    logic [38:0] word = x + 39'(8 * parity + (urange(0, 7) & ~((1 << size) - 1) & 7));
+
+    // stores, loads of the pair, narrow stores
+    beats.push_back(wide_stores(bank, first, parity));
+    case (variant)
+      0: ;
+      1: loads = '{1};
+      2: begin
+        beats.push_back(wide_stores(bank, 0, parity));
+        loads = '{4};
+      end
+      3: begin
+        loads = '{4 - first, 4};
+        stores = 3;
+      end
+      4: loads = '{2};
+      default: begin
+        if (chance(50)) begin
+          beats.push_back(wide_stores(bank, urange(0, 3), parity));
+        end
+        /*verilator unroll_disable*/
+        repeat (urange(0, 2)) loads.push_back(urange(1, 4));
+        stores = urange(3, 4);
+      end
+    endcase
+    /*verilator unroll_disable*/
+    foreach (loads[k]) begin
+      beats.push_back(pair_loads(bank, first, loads[k], parity));
+    end
+    lead = (stores == 4) ? 0 : first % 2;
+    beats.push_back(new_beat(1, 1, size, 4'((4'hF >> (4 - stores)) << lead), word - 39'(16 * lead), 39'd16));
+
+    // loads of the stored words, then of four words of the line
+    beats.push_back(new_beat(0, 1, 3, 4'hF, x + 39'(8 * parity), 39'd16));
+    beats.push_back(new_beat(0, 0, 3, 4'hF, x + 39'(8 * urange(0, 4))));
+    send_checked(beats, $sformatf("write buffer, bank %0d lane %0d variant %0d", bank, first, variant));
+    push_idle(urange(0, 3));
+    wbuf_cases++;
+  endtask
+
+  task automatic test_wbuf();
+    boot();
+    set_count_en(1);
+    hit_first = 0;
+    hit_pages = 4;
+    hit_lines = 64;
+    warm(0, 4, 64);
+    /*verilator unroll_disable*/
+    for (int bank = 0; bank < 4; bank++) begin
+      /*verilator unroll_disable*/
+      for (int first = 0; first < 4; first++) begin
+        /*verilator unroll_disable*/
+        for (int variant = 0; variant < 8; variant++) begin
+          wbuf_case(bank, first, variant);
+        end
+      end
+    end
+    note($sformatf("write buffer: %0d cases", wbuf_cases));
+    check_counters_now("wbuf");
+  endtask
+
+  // LAST ENTRY OF A CHAIN
+  // A load of a line reaches S4 in the cycle in which the last element of the
+  // line's miss-queue chain leaves S5. With a fixed L2 delay, one of the delays
+  // of the sweep lands there, for chains ending in entries 2, 3, 6 and 7 of bank 0.
+  // Each chain ends in a store, because a store replays in any free cycle. A
+  // load replay takes a slot token, and the next beat then arrives a cycle late.
+  task automatic test_tail();
+    int chains [4] = '{3, 4, 7, 8};
+    int trial = 0;
+    boot();
+    set_count_en(1);
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      fixed_l2_delay(b, 12);
+    end
+    /*verilator unroll_disable*/
+    foreach (chains[k]) begin
+      /*verilator unroll_disable*/
+      for (int delay = 20; delay < 80; delay++) begin
+        logic [38:0] line = line_va(20 + trial / 16, 4 * (trial % 16));
+        /*verilator unroll_disable*/
+        for (int j = 0; j < chains[k]; j++) begin
+          push(word_beat(j == chains[k] - 1 || j % 2 == 1, line + 39'(8 * urange(0, 7))));
+        end
+        push_idle(delay);
+        push(word_beat(0, line + 39'(8 * urange(0, 7))));
+        quiesce(20);
+        trial++;
+      end
+    end
+    check_counters_now("tail");
+  endtask
+
   // TEST MODE
   // With test_mode high each reset is taken straight from its port, so the two
   // synchronizer edges drop out of the reset timing: the outputs that start
@@ -2490,6 +2631,8 @@ module gyor_vmu_tb;
       "sweep": test_sweep();
       "queue": test_queue();
       "testmode": test_testmode();
+      "wbuf": test_wbuf();
+      "tail": test_tail();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $finish;
