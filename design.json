@@ -64,10 +64,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency+wbuf +seed=2",
       "+test=miss +seed=3",
       "+test=tlb +seed=4",
-      "+test=review2+queue +seed=12",
+      "+test=review2+queue+tail +seed=12",
       "+test=modes +seed=5",
       "+test=reset_core+testmode +seed=6",
       "+test=reset_apb +seed=7",
