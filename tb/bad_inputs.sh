@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/cov/bad_inputs
+out=${1:-build/cov/bad_inputs}
 mkdir -p "$out"
 
 rtl=(rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram7_64x28.sv rtl/macros/fakeram_256x64.sv rtl/vmu_pkg.sv)
@@ -36,6 +36,7 @@ expect() {
 # test mode with the port held low: the resets go through the synchronizers
 build good tb/vmu_ref_pkg.sv
 expect good pass +test=testmode +seed=6
+expect good pass +test=wbuf +seed=2
 expect good "in core reset, clk edge 1, test_mode 1" +test=testmode +seed=6 +test_mode_port_low
 
 # the models' streams drawn through an inout argument, as before the fix
@@ -48,5 +49,14 @@ done
 models=("$out/inout/vmu_l2_link.sv" "$out/inout/vmu_ptw_model.sv" tb/vmu_apb_master.sv tb/gyor_vmu_tb.sv)
 build inout "$out/vmu_ref_pkg.sv"
 expect inout "random streams are stuck" +test=miss +seed=3
+
+# the issue stage without its write-buffer hold: a narrow store queues on a full buffer
+mkdir -p "$out/nohold"
+sed 's/^  assign drain_hold = .*/  assign drain_hold = 1'"'"'b0;/' rtl/vmu_arbiter.sv > "$out/nohold/vmu_arbiter.sv"
+grep -q "assign drain_hold = 1'b0;" "$out/nohold/vmu_arbiter.sv" || { echo "FAIL: drain_hold not found in rtl/vmu_arbiter.sv"; exit 1; }
+rtl=("${rtl[@]/#rtl\/vmu_arbiter.sv/$out/nohold/vmu_arbiter.sv}")
+models=(tb/vmu_l2_link.sv tb/vmu_ptw_model.sv tb/vmu_apb_master.sv tb/gyor_vmu_tb.sv)
+build nohold tb/vmu_ref_pkg.sv
+expect nohold "did not return in cycle" +test=wbuf +seed=2
 
 echo "every bad input was rejected"
