@@ -238,10 +238,15 @@ lint:
 model:
 	$(MAKE) -C model
 
-.PHONY: bench
+# Coverage joined at RTL freeze.
+.PHONY: bench bench-bad
 bench:
-	signoff run signoff/gyor_vmu.toml --only lock,design,bench,mutants
-	signoff run signoff/vmu_bank.toml --only lock,design,bench,mutants
+	signoff run signoff/gyor_vmu.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/vmu_bank.toml --only lock,design,bench,mutants,coverage
+
+# The bench's own checks, each on a copy of the RTL or bench that must fail.
+bench-bad:
+	tb/bad_inputs.sh $(BUILD)/bench_bad
 
 .PHONY: ci-flow
 ci-flow: $(BANK_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/1_2_yosys.v
