@@ -64,6 +64,11 @@ foreach bterm [$block getBTerms] {
       set driver [$iterm getInst]
     }
   }
+  # The net keeps the logic and must not keep the port's name, which the
+  # netlist writer would join to the port again.
+  if { [$net getName] == [$bterm getName] } {
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_logic"
+  }
   set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
   set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation {*}[$driver getLocation]
