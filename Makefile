@@ -176,7 +176,7 @@ TOP_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/base
 
 $(eval $(call level_stages,top,$(TOP_RESULTS),$(TOP),$(STAMPS)/bank-lef.sha,$(STAMPS)/bank-libs.sha))
 
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-grt top-route top-final top-gds top-eco top-eco-gds
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_RESULTS)/3_3_place_gp.odb
@@ -186,6 +186,24 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
+
+# ECO
+TOP_ECO = $(TOP) FLOW_VARIANT=eco
+TOP_ECO_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/eco
+INPUTS_top-eco := flow/scripts/eco.tcl
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(STAMPS)/top-eco.sha
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO) ECO_SOURCE=$(TOP_RESULTS) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO) do-6_report
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_ECO) do-gds
 
 # ==============================================================================
 # SIGN-OFF
@@ -199,7 +217,7 @@ signoff: signoff-bank signoff-top
 signoff-bank: $(BANK_ECO_RESULTS)/6_final.gds $(BANK_VIEWS)
 	signoff run signoff/vmu_bank.toml
 
-signoff-top: $(TOP_RESULTS)/6_final.gds signoff-bank
+signoff-top: $(TOP_ECO_RESULTS)/6_final.gds signoff-bank
 	signoff run signoff/gyor_vmu.toml
 
 # The top's supply feed points follow its M9 straps. The file is committed.

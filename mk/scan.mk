@@ -4,10 +4,10 @@
 # database of a stage after the stitch can stand in for the final one.
 SCAN_OUT := $(CURDIR)/build/scan
 SCAN_BANK_RESULTS := $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/base
-SCAN_TOP_RESULTS := $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/base
+SCAN_TOP_RESULTS := $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/eco
 
 SCAN_BANK_NETLIST ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/6_final.v
-SCAN_BANK_LISTING ?= $(SCAN_BANK_RESULTS)/scan_chains.txt
+SCAN_BANK_LISTING ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/scan_chains.txt
 SCAN_TOP_NETLIST ?= $(SCAN_TOP_RESULTS)/6_final.v
 SCAN_TOP_LISTING ?= $(SCAN_TOP_RESULTS)/scan_chains.txt
 

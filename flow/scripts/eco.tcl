@@ -1,5 +1,6 @@
 # Last fixes on the routed database: a buffer on each scan output that
-# shares its net with logic, a clock buffer of its own for each SRAM, and
+# shares its net with logic, no chain ending on a synchronizer's first
+# stage, a clock buffer of its own for each SRAM, and
 # slew and setup repair. Only the nets whose pins changed or moved are
 # routed again. Writes 6_1_fill.odb of the ECO variant, from which the
 # flow's final report and GDS follow.
@@ -81,6 +82,64 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 utl::info FLW 990 "$added scan output buffers"
+
+# SCAN CHAIN ENDS
+# A chain that ends on a synchronizer's first stage takes its last other
+# flop to the end. Three pins move, and any hold buffers stay on their
+# paths. The listing follows.
+proc sync_first_stage { name } {
+  regexp {(^|/)meta[^/]*$} $name
+}
+
+set listing [open $::env(ECO_SOURCE)/scan_chains.txt]
+set chains {}
+set order {}
+foreach line [split [read $listing] "\n"] {
+  if { [regexp {^chain (\d+) } $line -> chain] } {
+    lappend order $chain
+    dict set chains $chain [list $line]
+  } elseif { [regexp {^  (\S.*)$} $line -> flop] } {
+    dict lappend chains $chain $flop
+  }
+}
+close $listing
+foreach chain $order {
+  set entry [dict get $chains $chain]
+  set flops [lrange $entry 1 end]
+  if { ![sync_first_stage [lindex $flops end]] } {
+    continue
+  }
+  set keep [lindex [lsearch -all -not -regexp $flops {(^|/)meta[^/]*$}] end]
+  set moved_name [lindex $flops $keep]
+  set next_name [lindex $flops [expr { $keep + 1 }]]
+  set moved [$block findInst $moved_name]
+  set next [$block findInst $next_name]
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  set out_pin [$out_buffer findITerm A]
+  set moved_in [[$moved findITerm SI] getNet]
+  set next_in [[$next findITerm SI] getNet]
+  set tail_net [$out_pin getNet]
+  foreach {pin net} [list [$next findITerm SI] $moved_in [$moved findITerm SI] $tail_net $out_pin $next_in] {
+    $pin disconnect
+    $pin connect $net
+  }
+  set reordered [concat [lreplace $flops $keep $keep] [list $moved_name]]
+  dict set chains $chain [concat [list [lindex $entry 0]] $reordered]
+  utl::info FLW 993 "chain $chain now ends on $moved_name"
+}
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach chain $order {
+  set entry [dict get $chains $chain]
+  puts $listing [lindex $entry 0]
+  foreach flop [lrange $entry 1 end] {
+    puts $listing "  $flop"
+  }
+}
+close $listing
 
 # SRAM CLOCKS
 # An SRAM's clock pin on a register leaf slows that leaf's edge past the

@@ -136,8 +136,9 @@ proc serpentine { flops band } {
   return [lmap item $ordered { lindex $item 2 }]
 }
 
+# The synchronizer's first stage is its only register named meta.
 proc is_sync_first_stage { inst } {
-  regexp {sync[^/]*[./]meta} [$inst getName]
+  regexp {(^|/)meta[^/]*$} [$inst getName]
 }
 
 # STITCH
@@ -153,7 +154,7 @@ foreach root $roots {
 
     # A chain must not end on a synchronizer's first stage.
     if { [is_sync_first_stage [lindex $members end]] } {
-      set index [lsearch -not -regexp [lmap inst $members { $inst getName }] {sync[^/]*[./]meta}]
+      set index [lindex [lsearch -all -not -regexp [lmap inst $members { $inst getName }] {(^|/)meta[^/]*$}] end]
       set swap [lindex $members $index]
       lset members $index [lindex $members end]
       lset members end $swap
