@@ -1,0 +1,107 @@
+First full pass: R1 to R3
+=========================
+
+R1 took the partition from its placed database to GDS with scan, its own
+clock tree and an ECO; R2 took the top there on the partition's views; R3
+is the sign-off run of each level. Each was made with the commit named in
+its section. Figures at SS with 5% OCV and 35 ps of uncertainty unless
+stated.
+
+R1: partition
+-------------
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+``scan_stitch.tcl`` stitched four chains of 1199, 1199, 1199 and 1196
+flops after global placement. With ``scan_en`` left free in the flow the
+placed partition met setup by 11.8 ps at SS and missed hold by 2.4 ps at
+FF before any hold repair.
+
+Clock tree, first tries
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock tree builder took the 43 clock gates for macros, built them a
+tree of their own and put three BUFx16f delay buffers at the root of the
+1,463 ungated registers to match it::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 43 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1463 sinks.
+
+The registers then spread from 235 to 322 ps at SS (86 ps), and the
+ungated ones, which hold every input port register, came about 50 ps after
+the gated ones. Hold repair found 4,760 endpoints and stopped at the
+resizer's buffer limit (RSZ-0060). The first SRAM hook-up was also wrong:
+it chose the nearest leaf whatever its source, and put two SRAMs behind
+clock gates. It now takes only leaves that reach the clock port through
+buffers.
+
+We tried three fixes in scratch sessions on the placed database:
+
+========================================= ============================== ========
+try                                       register arrival at SS         kept
+========================================= ============================== ========
+stock tree                                235 to 322 ps                  --
+``-no_insertion_delay``                   157 to 362 ps                  no
+delay buffers ahead of early leaf nets    leaves 298 to 350 ps, worse    no
+delay buffers ahead of early clock gates  270 to 330 ps, 4,788 in 300-330 yes
+========================================= ============================== ========
+
+Buffers inserted with ``insert_buffer -load_pins`` ahead of single leaf
+drivers moved leaves that had not been touched, so the leaf-level version
+never converged. ``gate_balance.tcl`` works one level up: it delays each
+clock gate whose registers' mean arrival is early against the ungated
+registers' mean, one BUFx4f per pass. In the flow it took the gates from
+287-315 ps to 302-321 ps against 312 ps, with 32 buffers.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+================== ========== ========== ========== ========= ======== =======
+stage              WNS        TNS        hold       overflow  DRC      time
+================== ========== ========== ========== ========= ======== =======
+clock tree         --         --         repaired   --        --       4.6 min
+global route       -8.6 ps    -217.7 ps  repaired   0         --       7.6 min
+detailed route     -7.6 ps    -135.2 ps  --         --        0        37 min
+================== ========== ========== ========== ========= ======== =======
+
+The tree's repair inserted 8,188 hold buffers and global route 705 more:
+most are on the scan paths, which run from one flop's QN to the next SI
+with no logic, so every pair on different leaves misses hold by the
+derated clock difference. The cells grew from 22,897 placed to 33,154
+routed, and the utilization from 53.9% to 61.3%. The flow's final report
+read 7.5 mV of drop on each supply.
+
+R1 ran the scripts of commit 65e0e7b; the later scan-output buffer in
+``scan_stitch.tcl`` and the gate hoisting in ``gate_balance.tcl`` came
+after it, and the ECO below adds the same buffers to this database.
+
+First sign-off run and ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full ``signoff run`` of the routed partition passed DRC, LVS,
+routing, grid, placement and bench, and failed:
+
+* ``structure``: the constant L2 id and address bits and the unread
+  ``test_mode``, which are so by design and are now listed under
+  ``[[allow]]`` with their reasons.
+* ``equiv`` and ``rtl``: every register and ``scan_out``, because scan was
+  not yet listed as inserted after synthesis.
+* ``electrical``: 29 pins over the 320 ps slew limit, and ``scan_out[0]``
+  and ``[1]`` sharing a net with logic (``port_buffers``).
+* ``slack``: setup at SS, -7.2 ps on four SRAM write-data pins.
+* ``clocks``: one clock pin at 60.9 ps at TT, on a leaf that also carries
+  an SRAM clock pin.
+
+``eco.tcl`` runs on the routed database as its own variant. The first
+version sized up the four leaves that carry SRAM clock pins, which cleared
+the slew but clocked the SRAMs earlier, and the flow's final report went
+from -7.6 ps to -29.0 ps on the same write-data paths. The second gives
+each SRAM a BUFx4f of its own beside its leaf's driver and repairs after
+the clock edits; it rerouted 117 nets, and detailed routing ended with no
+violation. Its final report read -16.3 ps. The second sign-off run then
+found loops through ``scan_out[2]`` and ``[3]`` and four SRAM inputs that
+differed from the RTL: where a repair buffer drove the port, the net left
+with the logic kept the port's name, and the netlist writer joined it to
+the port again. The ECO now renames that net; the database of the second
+ECO had its two nets renamed in place, which changes no wire.
