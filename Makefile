@@ -286,22 +286,20 @@ ci: lint fourstate fourstate-bad bench ci-flow
 
 # ==============================================================================
 # PICTURE
-# The README's layout picture, from the placed top.
+# The README's layout pictures, from the routed levels.
 ASAP7_LEF := $(BUILD)/platform/asap7/lef
 PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-  $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(BANK_RESULTS)/vmu_bank.lef
+  $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(BANK_ECO_RESULTS)/vmu_bank.lef
 
 .PHONY: picture
-picture: $(TOP_RESULTS)/3_place.odb
-	echo "read_db $(TOP_RESULTS)/3_place.odb; write_def $(BUILD)/gyor_vmu_placed.def" | openroad -no_init -exit
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/gyor_vmu_placed.def \
-	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/gyor_vmu_placed.png -rd width=900 -rd height=450
+picture: $(TOP_ECO_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/gyor_vmu_routed.png -rd width=900 -rd height=450
 
 BANK_PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeram7_64x28.lef
 
 .PHONY: bank-picture
-bank-picture: $(BANK_RESULTS)/3_place.odb
-	echo "read_db $(BANK_RESULTS)/3_place.odb; write_def $(BUILD)/vmu_bank_placed.def" | openroad -no_init -exit
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/vmu_bank_placed.def \
-	  -rd lefs="$(BANK_PICTURE_LEFS)" -rd out=doc/images/vmu_bank_placed.png -rd width=500 -rd height=500
+bank-picture: $(BANK_ECO_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BANK_ECO_RESULTS)/6_final.def \
+	  -rd lefs="$(BANK_PICTURE_LEFS)" -rd out=doc/images/vmu_bank_routed.png -rd width=500 -rd height=500
