@@ -4,7 +4,7 @@
 # database of a stage after the stitch can stand in for the final one.
 SCAN_OUT := $(CURDIR)/build/scan
 SCAN_BANK_RESULTS := $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/base
-SCAN_TOP_RESULTS := $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/eco
+SCAN_TOP_RESULTS := $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/base
 
 SCAN_BANK_NETLIST ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/6_final.v
 SCAN_BANK_LISTING ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/scan_chains.txt
