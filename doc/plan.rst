@@ -371,3 +371,13 @@ are 595 ps of insertion and 100 ps of skew to every flop of both levels.
 
 The tree is estimated on M5 (19 ohm/um) where the platform assumes
 51 ohm/um.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README, after
+the first full pass (runs R1 to R3). The last change before it is the
+issue stage's write-buffer hold in ``vmu_arbiter``, which the bench's
+``latency`` run called for. An RTL change after the freeze needs a reason
+from a report, a review finding or a failing test, and coverage runs in
+CI from the freeze on.

@@ -105,3 +105,50 @@ differed from the RTL: where a repair buffer drove the port, the net left
 with the logic kept the port's name, and the netlist writer joined it to
 the port again. The ECO now renames that net; the database of the second
 ECO had its two nets renamed in place, which changes no wire.
+
+R2: top
+-------
+
+The top was synthesized again after the issue stage's write-buffer hold
+(commit c3d41e6) and placed on the partition's views: +14.3 ps at SS,
+3,870 ``clk`` flops in seven chains and 48 ``pclk`` flops in one.
+
+Clock tree
+~~~~~~~~~~
+
+A first trial on views written from the placed partition gave its clock
+pin the load of every flop behind it, and the top's drivers reached the
+partitions at 1.8 ns; views come from the routed partition since. On the
+routed views the first tree reached the partitions' flops at 606 ps, of
+which 59 ps was the port's weak driver charging 71 um of wire to the first
+trunk buffer. With a buffer at the pin:
+
+=============================== =========== ===========================
+point                           at SS       note
+=============================== =========== ===========================
+partition pins                  338 ps      trunk, H-tree, driver
+partition flops, mean           581 ps      pin plus the view's 243 ps
+tap 1 registers before delay    420 ps      13 BUFx4f added over taps
+ungated top registers           584-611 ps  after the gates moved
+top gates' registers            578-617 ps  after 47 delay buffers
+=============================== =========== ===========================
+
+The top's gates were late, not early: their registers hang one clock gate
+and two tree levels below a tap. Moving them one buffer up the tree loaded
+the taps' delay chains, and the ungated registers went from 584 to 620 ps
+within two passes, so the tree ends about 20 ps over the 595 ps limit of
+insertion. Splitting each tap into a gate tap ahead of its delay chain and
+a register tap after it is the next change.
+
+Routing
+~~~~~~~
+
+Global routing had no overflow. Setup read -43.3 ps at SS, worst from
+``u_reset/u_core_sync/q`` to ``u_bank3/rst_n``: the synchronized reset
+leaves a register in the west end 20 to 30 ps later than the partition's
+flops and crosses 400 um to the far partition. The top's pclk chain also
+ends on ``u_apb/u_to_apb/meta[0]``, because the stitch then recognised a
+synchronizer's first stage by a ``sync`` in its path; the stitch and the
+ECO are mended, and on this database the ECO's reordering passed the scan
+shift simulation of all 24 chains. This run's sign-off reads the routed
+database before that ECO.

@@ -1,11 +1,12 @@
 Runs
 ====
 
-Every run placed the partition, wrote its abstract and placed the top
-(``make top-place``). Slack is the worst at SS with 5% OCV and 35 ps of
-uncertainty, from each level's placed timing report. Overflow and DRC
-count belong to routing, which no run has reached yet. Area is the
-standard-cell area with scan flops, before placement repair.
+Runs P1 to P8 placed the partition, wrote its abstract and placed the top
+(``make top-place``); R1 to R3 took both levels to GDS and sign-off. Slack
+is the worst at SS with 5% OCV and 35 ps of uncertainty: from each level's
+placed timing report up to placement, from the flow's reports after it,
+and from ``signoff`` for R3. Area is the standard-cell area with scan
+flops, without fill and taps.
 
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 run  level    stage     WNS        TNS        hold WNS  overflow DRC   area (um2)
@@ -23,8 +24,18 @@ P7   vmu_bank placement +6.9 ps    0          -2.5 ps   --       --    not kept
 P7   gyor_vmu placement -21.7 ps   -77.7 ps   -18.5 ps  --       --    not kept
 P8   vmu_bank placement +14.7 ps   0          -2.4 ps   --       --    3,651.8
 P8   gyor_vmu placement -16.6 ps   -59.7 ps   -19.3 ps  --       --    3,120.4
+R1   vmu_bank placement +11.8 ps   0          -2.4 ps   --       --    not kept
+R1   vmu_bank route     -8.6 ps    -217.7 ps  repaired  0        --    not kept
+R1   vmu_bank final     -7.6 ps    -135.2 ps  repaired  0        0     not kept
+R1   vmu_bank ECO       -16.3 ps   -120.1 ps  repaired  0        0     4,521.5
+R2   gyor_vmu placement +14.3 ps   0          -13.0 ps  --       --    not kept
+R2   gyor_vmu route     -43.3 ps   -212.7 ps  repaired  0        --    not kept
+TOP_FINAL_ROW
+R3   vmu_bank sign-off  -16.3 ps   -120.1 ps  +3.0 ps   --       clean 4,521.5
+TOP_SIGNOFF_ROW
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
-The records of P1 to P8 are in ``placement.rst``. Hold of P7 and P8 is at FF
+The records of P1 to P8 are in ``placement.rst``, those of R1 to R3 in
+``first_pass.rst``. Hold of P7 and P8 is at FF
 before any hold repair.
