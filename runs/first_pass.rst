@@ -2,8 +2,9 @@ First full pass: R1 to R3
 =========================
 
 R1 took the partition from its placed database to GDS with scan, its own
-clock tree and an ECO; R2 took the top there on the partition's views; R3
-is the sign-off run of each level. Each was made with the commit named in
+clock tree and an ECO; R2 took the top on the partition's views through
+global routing, and its detailed routing was still running when this
+record was written; R3 is the partition's full sign-off run. Each was made with the commit named in
 its section. Figures at SS with 5% OCV and 35 ps of uncertainty unless
 stated.
 
@@ -152,3 +153,47 @@ synchronizer's first stage by a ``sync`` in its path; the stitch and the
 ECO are mended, and on this database the ECO's reordering passed the scan
 shift simulation of all 24 chains. This run's sign-off reads the routed
 database before that ECO.
+
+Detailed routing had 76 violations left after twelve iterations, an hour
+and three quarters in (2,985 after the second, 91 after the tenth), so R2
+has no final report or GDS yet. The global-route database served the
+flat measurements, with placement parasitics on both levels, so its
+figures are estimates:
+
+=================== ============= ============ ========== ===============
+session             setup WNS     hold WNS     insertion  skew
+=================== ============= ============ ========== ===============
+SS, func            -162.9 ps     -28.1 ps     752.9 ps   77.6 ps
+FF, func            +67.8 ps      -49.2 ps     551.6 ps   99.6 ps
+SS, shift           +4875.2 ps    +21.7 ps     --         --
+FF, shift           +5148.1 ps    -30.8 ps     --         --
+=================== ============= ============ ========== ===============
+
+The worst setup paths are the scan inputs to the far partition's SI pins
+and the partitions' last flops to ``scan_out``, timed at the functional
+clock, then the request stage (``seq_base[1]`` to ``u_request/token_now``,
+-47.6 ps). The top's utilization was 52.8% and its SLVT share 3.6%, with
+4.03 um channels. The scan shift simulation passed all 24 chains
+(23,090 flops) on this netlist with the routed partitions.
+
+R3: partition sign-off
+----------------------
+
+``signoff run signoff/vmu_bank.toml --record`` on R1 after its ECO:
+SIGNOFF OPEN. It passed lock, design, bench, coverage, gate simulation,
+size, structure, equivalence, RTL match, crossings, placement, macros,
+grid, routing, DRC, LVS, corners, parasitics, clocks, SDC, constraints,
+exceptions and power (28.1 mW). Open, each with its row in
+``signoff/pending``:
+
+======================= =============================================== ==========
+check                   figure                                          limit
+======================= =============================================== ==========
+ir                      1.16% on each net, at the tag SRAM g_tag[0]     1.0%
+slack, setup, SS        -16.3 ps, 22 endpoints, to the data SRAMs       0
+electrical, slew        23 pins at SS, worst 361 ps                     320 ps
+mutants                 24 of 30                                        26 of 30
+======================= =============================================== ==========
+
+Hold met at every corner (+3.0 ps). The figures are in
+``runs/signoff.csv``.

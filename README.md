@@ -10,16 +10,20 @@ through a 4x4 crossbar. Each bank is one copy of the hardened partition
 two `fakeram7_64x28`. The withdrawn 256x128 macro is used nowhere, and the
 flow's platform copy leaves it out.
 
-![gyor_vmu after routing](doc/images/gyor_vmu_routed.png)
+![gyor_vmu after placement](doc/images/gyor_vmu_placed.png)
 
-The top `gyor_vmu` after routing: the four partitions along the north
-edge, the top's logic and the two TLB macros below them (`make picture`).
+The top `gyor_vmu` after placement: the four partitions along the north
+edge, the top's logic and the two TLB macros below them. The routed
+partition is in `doc/images/vmu_bank_routed.png` (`make bank-picture`).
 
-**Status: not signed off.** Both levels are routed to GDS from committed
-scripts, and `signoff run` has completed at both levels: the partition is
-SIGNOFF OPEN and the top TOP_VERDICT. Every miss is listed in
-`signoff/pending` and below. RTL freeze is declared at the commit that
-carries this README (see RTL freeze).
+**Status: not signed off.** The partition is routed to GDS from
+committed scripts, with an ECO, and its full `signoff run` gives SIGNOFF
+OPEN (run R3). The top is placed, has its designed clock tree and is
+globally routed with no overflow (run R2); its detailed routing had 76
+violations left after twelve iterations when this work was handed over,
+so the top has no GDS yet and its full `signoff run` has not been made.
+Every miss seen is listed in `signoff/pending` and below. RTL freeze is
+declared at the commit that carries this README (see RTL freeze).
 
 ## Targets and results
 
@@ -34,20 +38,20 @@ Runs R1 to R3 are recorded in `runs/first_pass.rst`.
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 18 | `make bench` |
 | mutants, partition (all / control) | 26 of 30 / 14 of 20 | 24 / 18, open | `make bench` |
 | core clock, partition | 1176 ps at SS, 5% OCV | setup -16.3 ps (22 endpoints), hold +3.0 ps, open | R3 |
-| core clock, top | 1176 ps at SS, 5% OCV | TOP_SLACK | R3 |
-| flat timing, both levels | no negative slack | FLAT_TIMING | R3, `make measure` |
-| clock insertion, flat | 595 ps | INSERTION | R3, `make measure` |
-| clock skew, flat | 100 ps | SKEW | R3, `make measure` |
+| core clock, top | 1176 ps at SS, 5% OCV | setup -43.3 ps after global routing, open | R2 |
+| flat timing, both levels | no negative slack | SS setup -162.9 ps, FF hold -49.2 ps, estimate, open | R2 at global route, `make measure-early` |
+| clock insertion, flat | 595 ps | 753 ps SS, 552 ps FF, estimate, open | R2 at global route, `make measure-early` |
+| clock skew, flat | 100 ps | 77.6 ps SS, 99.6 ps FF, estimate | R2 at global route, `make measure-early` |
 | cells, partition | 20,000 planned, 40,000 locked | 23,648 synthesized, 33,168 routed | R3 |
-| cells, top | 18,000 planned, 36,000 locked | TOP_CELLS | R3 |
+| cells, top | 18,000 planned, 36,000 locked | 20,168 synthesized, 33,122 after global routing | R2 |
 | utilization, partition | 54% | 54.3% at the floorplan, 61.3% routed, open | R1, `make measure` |
-| utilization, top | 52% | TOP_UTIL | R2 |
+| utilization, top | 52% | 52.8% after global routing | R2, `make measure-early` |
 | channels between partitions | at most 12 um | 4.03 um | R2 |
-| SLVT share | at most 35% at each level | 13.9% partition, TOP_SLVT top | `make measure` |
-| static IR drop | 1.0% partition, 1.5% top | 1.16% partition (open), TOP_IR | R3 |
-| DRC, LVS, routing | clean | partition clean, TOP_DRC | R3 |
-| power, workload at 850 MHz | recorded | partition 28.1 mW, TOP_POWER | R3 |
-| scan shift through every chain | all 24 chains | partition 4 chains pass; TOP_FLUSH | `make scan-flush-bank scan-flush-top` |
+| SLVT share | at most 35% at each level | 13.9% partition, 3.6% top | R3, R2 |
+| static IR drop | 1.0% partition, 1.5% top | 1.16% partition, open; top not run | R3 |
+| DRC, LVS, routing | clean | partition clean; top not run | R3 |
+| power, workload at 850 MHz | recorded | partition 28.1 mW; top not run | R3 |
+| scan shift through every chain | all 24 chains | 24 chains, 23,090 flops pass on the top's global-route netlist with the routed partitions | R2, `scripts/scan_flush.py` |
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
@@ -83,7 +87,7 @@ make ci          # the test command: lint, four-state check, bench, mutants
 make signoff     # both levels to GDS, signoff run on each, then the own
                  # scripts (flat timing, clock arrival, layout figures, scan
                  # shift); hours, outside CI
-make bank-eco-gds top-gds    # the hand-off GDS of each level
+make bank-eco-gds top-gds    # the GDS of each level
 make bench-bad   # the bench's own checks on their bad inputs
 make model       # the Murphi models (outside CI)
 ```
@@ -105,4 +109,22 @@ runs in CI.
 Every open item that `signoff` judges has a row in `signoff/pending`; the
 own scripts' misses have rows under keys without a colon.
 
-OPEN_ITEMS
+- The top's detailed routing, final report, GDS, full `signoff run`,
+  ECO (which mends the pclk chain's end) and the flat figures on final
+  netlists: the next run.
+- Top clock tree: the top's gated registers end about 20 ps late and the
+  flat insertion estimate is over 595 ps. Each tap should split into a gate
+  tap ahead of its delay chain and a register tap after it.
+- Top setup: the synchronized reset to the far partition (-43.3 ps after
+  global routing).
+- The partition: static drop 1.16% at the tag SRAMs (limit 1.0%), setup
+  -16.3 ps and 23 slew pins at SS, all after its ECO; the ECO's own timing
+  reads 15 ps better than sign-off's extraction.
+- The partition's utilization: 54.3% at the floorplan, 61.3% routed, after
+  8,893 hold buffers, most on scan paths.
+- The partition's mutants: 24 of 30 against 26. The six survivors are
+  argued unreachable in `doc/verification.rst`.
+- Weaknesses found on the way: `record` holds only the partition; the
+  measurement limits for utilization after routing (target plus six
+  points) are the project's, not the plan's; the scan shift simulation
+  checks connectivity and order only, without delays.
