@@ -271,14 +271,14 @@ Pins
 Clock
 ~~~~~
 
-The clock root is the ``clk`` pin at the southwest corner. The plan for the
-tree, built in a later stage, is a buffered trunk north along the west end
-to the band and east along it, then an H-tree with equal branches to the
-four partition clock pins, which are in the middle of each partition's
-south edge (x = k (S + c) + S/2). The top's own registers and the TLB
-macros hang on taps of the same level, delayed to match the far bank. Each
-partition has its own balanced tree from its pin. Up to placement the
-clocks are ideal.
+The clock root is the ``clk`` pin at the southwest corner. A buffered
+trunk runs north along the west end to the band and east along it, then
+an H-tree with equal branches reaches the four partition clock pins, which
+are in the middle of each partition's south edge (x = k (S + c) + S/2).
+The top's own registers and the TLB macros hang on taps of the same
+level, delayed to match the partitions' flops. The plan's section "Clock
+trees" gives the scripts' rules, and run R2 the figures. Up to placement
+the clocks are ideal.
 
 Power grid
 ~~~~~~~~~~
