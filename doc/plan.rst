@@ -375,8 +375,8 @@ The tree is estimated on M5 (19 ohm/um) where the platform assumes
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README, after
-the first full pass (runs R1 to R3). The last change before it is the
+The RTL is frozen as of commit c3d41e6, after the first full pass (runs R1
+to R3). The last change before it is the
 issue stage's write-buffer hold in ``vmu_arbiter``, which the bench's
 ``latency`` run called for. An RTL change after the freeze needs a reason
 from a report, a review finding or a failing test, and coverage runs in

@@ -23,7 +23,7 @@ globally routed with no overflow (run R2); its detailed routing had 76
 violations left after twelve iterations when this work was handed over,
 so the top has no GDS yet and its full `signoff run` has not been made.
 Every miss seen is listed in `signoff/pending` and below. RTL freeze is
-declared at the commit that carries this README (see RTL freeze).
+declared on the RTL of commit c3d41e6 (see RTL freeze).
 
 ## Targets and results
 
@@ -98,9 +98,9 @@ content of one of its inputs changes, not its date.
 
 ## RTL freeze
 
-RTL freeze is declared at the commit that carries this section. The last
-RTL change (the issue stage's write-buffer hold in `vmu_arbiter`) came
-from a failing bench run, `latency` seed 2. From here an RTL change needs a
+RTL freeze is declared on the RTL of commit c3d41e6, the last to change
+`rtl/`. That change (the issue stage's write-buffer hold in `vmu_arbiter`)
+came from a failing bench run, `latency` seed 2. From here an RTL change needs a
 reason from a report, a review finding or a failing test, and coverage
 runs in CI.
 
