@@ -10,10 +10,11 @@ through a 4x4 crossbar. Each bank is one copy of the hardened partition
 two `fakeram7_64x28`. The withdrawn 256x128 macro is used nowhere, and the
 flow's platform copy leaves it out.
 
-![gyor_vmu after placement](doc/images/gyor_vmu_placed.png)
+![gyor_vmu after routing](doc/images/gyor_vmu_routed.png)
 
-The top `gyor_vmu` after placement: the four partitions along the north
-edge, the top's logic and the two TLB macros below them. The routed
+The top `gyor_vmu` after routing (run R2): the four partitions along the
+north edge under the M8 and M9 mesh, the top's logic and the two TLB
+macros below them, with the M7 straps (`make picture`). The routed
 partition is in `doc/images/vmu_bank_routed.png` (`make bank-picture`).
 
 **Status: not signed off.** The partition is routed to GDS from
