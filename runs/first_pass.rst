@@ -2,9 +2,8 @@ First full pass: R1 to R3
 =========================
 
 R1 took the partition from its placed database to GDS with scan, its own
-clock tree and an ECO; R2 took the top on the partition's views through
-global routing, and its detailed routing was still running when this
-record was written; R3 is the partition's full sign-off run. Each was made with the commit named in
+clock tree and an ECO; R2 took the top to GDS on the partition's views and
+includes the top's sign-off run; R3 is the partition's sign-off run. Each was made with the commit named in
 its section. Figures at SS with 5% OCV and 35 ps of uncertainty unless
 stated.
 
@@ -39,14 +38,14 @@ buffers.
 
 We tried three fixes in scratch sessions on the placed database:
 
-========================================= ============================== ========
-try                                       register arrival at SS         kept
-========================================= ============================== ========
-stock tree                                235 to 322 ps                  --
-``-no_insertion_delay``                   157 to 362 ps                  no
-delay buffers ahead of early leaf nets    leaves 298 to 350 ps, worse    no
-delay buffers ahead of early clock gates  270 to 330 ps, 4,788 in 300-330 yes
-========================================= ============================== ========
+========================================= ================================= ========
+try                                       register arrival at SS            kept
+========================================= ================================= ========
+stock tree                                235 to 322 ps                     --
+``-no_insertion_delay``                   157 to 362 ps                     no
+delay buffers ahead of early leaf nets    leaves 298 to 350 ps, worse       no
+delay buffers ahead of early clock gates  270 to 330 ps, 4,788 in 300-330   yes
+========================================= ================================= ========
 
 Buffers inserted with ``insert_buffer -load_pins`` ahead of single leaf
 drivers moved leaves that had not been touched, so the leaf-level version
@@ -154,27 +153,49 @@ ECO are mended, and on this database the ECO's reordering passed the scan
 shift simulation of all 24 chains. This run's sign-off reads the routed
 database before that ECO.
 
-Detailed routing had 76 violations left after twelve iterations, an hour
-and three quarters in (2,985 after the second, 91 after the tenth), so R2
-has no final report or GDS yet. The global-route database served the
-flat measurements, with placement parasitics on both levels, so its
-figures are estimates:
+Detailed routing took 1 h 49 min on 8 threads and ended with no
+violation (2,985 after the second iteration, 91 after the tenth, 76 after
+the twelfth). The flow's final report read -22.9 ps and -93.4 ps of TNS.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/gyor_vmu.toml`` on the routed top: SIGNOFF FAIL,
+before the top's rows were in ``signoff/pending``; with them it reads
+OPEN. It passed DRC, mutants, goals, bench, coverage, gate simulation, size, structure, equivalence,
+RTL match, placement, macros, grid, routing, LVS, corners, parasitics,
+clocks, SDC, exceptions and power (128.8 mW). Open, each with its row in
+``signoff/pending``:
+
+=================== ======================================================= ==========
+check               figure                                                  limit
+=================== ======================================================= ==========
+slack, setup, SS    -54.8 ps, 10 endpoints, ``scan_in[23]`` to an SI pin    0
+slack, hold, FF     -7.8 ps, 100 endpoints, L2 response pins into u_bank0   0
+electrical, slew    280 pins at SS, worst 586 ps on the reset fanout        320 ps
+port_buffers        2,221 ports, the L2 stubs                               0
+crossings           the pclk chain ends on ``u_to_apb.meta[0]``             --
+constrained         8 constant ``l2_req_id`` bits                           --
+ir                  4.29% on VDD, 3.27% on VSS, over u_bank2                1.5%
+levels              the partition's own run is OPEN                         PASS
+record              no row for the top in ``runs/signoff.csv``              --
+=================== ======================================================= ==========
+
+Flat timing on both levels' sign-off netlists and parasitics
+(``make measure``):
 
 =================== ============= ============ ========== ===============
 session             setup WNS     hold WNS     insertion  skew
 =================== ============= ============ ========== ===============
-SS, func            -162.9 ps     -28.1 ps     752.9 ps   77.6 ps
-FF, func            +67.8 ps      -49.2 ps     551.6 ps   99.6 ps
-SS, shift           +4875.2 ps    +21.7 ps     --         --
-FF, shift           +5148.1 ps    -30.8 ps     --         --
+SS, func            -70.4 ps      -14.4 ps     669.6 ps   136.2 ps
+FF, func            +146.4 ps     -34.1 ps     439.3 ps   79.5 ps
+SS, shift           +4870.8 ps    +13.7 ps     --         --
+FF, shift           +5152.0 ps    +1.5 ps      --         --
 =================== ============= ============ ========== ===============
 
-The worst setup paths are the scan inputs to the far partition's SI pins
-and the partitions' last flops to ``scan_out``, timed at the functional
-clock, then the request stage (``seq_base[1]`` to ``u_request/token_now``,
--47.6 ps). The top's utilization was 52.8% and its SLVT share 3.6%, with
-4.03 um channels. The scan shift simulation passed all 24 chains
-(23,090 flops) on this netlist with the routed partitions.
+The top's utilization was 52.8% and its SLVT share 3.6%, with 4.03 um
+channels. The scan shift simulation passed all 24 chains (23,090 flops)
+on the routed netlists (``make scan-flush-bank scan-flush-top``).
 
 R3: partition sign-off
 ----------------------

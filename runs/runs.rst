@@ -30,7 +30,8 @@ R1   vmu_bank final     -7.6 ps    -135.2 ps  repaired  0        0     not kept
 R1   vmu_bank ECO       -16.3 ps   -120.1 ps  repaired  0        0     4,521.5
 R2   gyor_vmu placement +14.3 ps   0          -13.0 ps  --       --    not kept
 R2   gyor_vmu route     -43.3 ps   -212.7 ps  repaired  0        --    not kept
-R2   gyor_vmu det. route not done   not done   not done  0        76    not kept
+R2   gyor_vmu final     -22.9 ps   -93.4 ps   repaired  0        0     not kept
+R2   gyor_vmu sign-off  -54.8 ps   -218.3 ps  -7.8 ps   --       clean not kept
 R3   vmu_bank sign-off  -16.3 ps   -120.1 ps  +3.0 ps   --       clean 4,521.5
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 

@@ -17,13 +17,11 @@ north edge under the M8 and M9 mesh, the top's logic and the two TLB
 macros below them, with the M7 straps (`make picture`). The routed
 partition is in `doc/images/vmu_bank_routed.png` (`make bank-picture`).
 
-**Status: not signed off.** The partition is routed to GDS from
-committed scripts, with an ECO, and its full `signoff run` gives SIGNOFF
-OPEN (run R3). The top is placed, has its designed clock tree and is
-globally routed with no overflow (run R2); its detailed routing had 76
-violations left after twelve iterations when this work was handed over,
-so the top has no GDS yet and its full `signoff run` has not been made.
-Every miss seen is listed in `signoff/pending` and below. RTL freeze is
+**Status: not signed off.** Both levels are routed to GDS from committed
+scripts, the partition with an ECO. The partition's full `signoff run`
+gives SIGNOFF OPEN (run R3) and the top's gave SIGNOFF FAIL (run R2), with
+every failure since listed in `signoff/pending`, so that it reads OPEN.
+Every miss is listed below. RTL freeze is
 declared on the RTL of commit c3d41e6 (see RTL freeze).
 
 ## Targets and results
@@ -39,20 +37,20 @@ Runs R1 to R3 are recorded in `runs/first_pass.rst`.
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 18 | `make bench` |
 | mutants, partition (all / control) | 26 of 30 / 14 of 20 | 24 / 18, open | `make bench` |
 | core clock, partition | 1176 ps at SS, 5% OCV | setup -16.3 ps (22 endpoints), hold +3.0 ps, open | R3 |
-| core clock, top | 1176 ps at SS, 5% OCV | setup -43.3 ps after global routing, open | R2 |
-| flat timing, both levels | no negative slack | SS setup -162.9 ps, FF hold -49.2 ps, estimate, open | R2 at global route, `make measure-early` |
-| clock insertion, flat | 595 ps | 753 ps SS, 552 ps FF, estimate, open | R2 at global route, `make measure-early` |
-| clock skew, flat | 100 ps | 77.6 ps SS, 99.6 ps FF, estimate | R2 at global route, `make measure-early` |
+| core clock, top | 1176 ps at SS, 5% OCV | setup -54.8 ps (10 endpoints, scan_in to SI), hold -7.8 ps at FF (L2 stubs), open | R2 |
+| flat timing, both levels | no negative slack | func: SS setup -70.4 ps, FF hold -34.1 ps, open; shift passes | R2 and R3, `make measure` |
+| clock insertion, flat | 595 ps | 670 ps SS, 439 ps FF, open | R2 and R3, `make measure` |
+| clock skew, flat | 100 ps | 136.2 ps SS, 79.5 ps FF, open | R2 and R3, `make measure` |
 | cells, partition | 20,000 planned, 40,000 locked | 23,648 synthesized, 33,168 routed | R3 |
 | cells, top | 18,000 planned, 36,000 locked | 20,168 synthesized, 33,122 after global routing | R2 |
 | utilization, partition | 54% | 54.3% at the floorplan, 61.3% routed, open | R1, `make measure` |
-| utilization, top | 52% | 52.8% after global routing | R2, `make measure-early` |
+| utilization, top | 52% | 52.8% routed | R2, `make measure` |
 | channels between partitions | at most 12 um | 4.03 um | R2 |
 | SLVT share | at most 35% at each level | 13.9% partition, 3.6% top | R3, R2 |
-| static IR drop | 1.0% partition, 1.5% top | 1.16% partition, open; top not run | R3 |
-| DRC, LVS, routing | clean | partition clean; top not run | R3 |
-| power, workload at 850 MHz | recorded | partition 28.1 mW; top not run | R3 |
-| scan shift through every chain | all 24 chains | 24 chains, 23,090 flops pass on the top's global-route netlist with the routed partitions | R2, `scripts/scan_flush.py` |
+| static IR drop | 1.0% partition, 1.5% top | 1.16% partition, 4.29% top, open | R3, R2 |
+| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC clean | R3, R2 |
+| power, workload at 850 MHz | recorded | partition 28.1 mW, top 128.8 mW | R3, R2 |
+| scan shift through every chain | all 24 chains | 24 chains, 23,090 flops pass on the routed netlists | R2 and R3, `make scan-flush-bank scan-flush-top` |
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
@@ -110,14 +108,16 @@ runs in CI.
 Every open item that `signoff` judges has a row in `signoff/pending`; the
 own scripts' misses have rows under keys without a colon.
 
-- The top's detailed routing, final report, GDS, full `signoff run`,
-  ECO (which mends the pclk chain's end) and the flat figures on final
-  netlists: the next run.
-- Top clock tree: the top's gated registers end about 20 ps late and the
-  flat insertion estimate is over 595 ps. Each tap should split into a gate
-  tap ahead of its delay chain and a register tap after it.
-- Top setup: the synchronized reset to the far partition (-43.3 ps after
-  global routing).
+- The top (run R2): setup at SS on the scan inputs' SI pins and hold at
+  FF on the L2 response stubs; slew on the reset fanout; 2,221 ports
+  without their own buffer (the L2 stubs); the pclk scan chain ends on a
+  synchronizer's first stage (mended in the stitch and the ECO, which has
+  not run on the top); 4.29% of static drop over the partitions; the
+  `l2_req_id` bits that the partitions hold constant are unconstrained.
+- Clock: flat insertion 670 ps at SS (limit 595) and skew 136 ps at SS
+  (limit 100). The top's gated registers end about 20 ps late; each tap
+  should split into a gate tap ahead of its delay chain and a register tap
+  after it.
 - The partition: static drop 1.16% at the tag SRAMs (limit 1.0%), setup
   -16.3 ps and 23 slew pins at SS, all after its ECO; the ECO's own timing
   reads 15 ps better than sign-off's extraction.
@@ -125,6 +125,11 @@ own scripts' misses have rows under keys without a colon.
   8,893 hold buffers, most on scan paths.
 - The partition's mutants: 24 of 30 against 26. The six survivors are
   argued unreachable in `doc/verification.rst`.
+- `make signoff` has not yet run from a clean checkout. Runs R1 and R2 were
+  made stage by stage with the flow commands that its rules give, from the
+  scripts of the commits named in `runs/first_pass.rst`; later script
+  changes (the stitch's synchronizer test and port buffers, gate hoisting,
+  the ECO's chain reordering) are not yet in a routed database of the top.
 - Weaknesses found on the way: `record` holds only the partition; the
   measurement limits for utilization after routing (target plus six
   points) are the project's, not the plan's; the scan shift simulation
