@@ -189,8 +189,6 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
-top-eco: $(TOP_ECO_RESULTS)/6_final.odb
-top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 
 # ECO
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
@@ -207,6 +205,9 @@ $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
 	$(TOP_ECO) do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 
 # ==============================================================================
 # SIGN-OFF

@@ -11,8 +11,10 @@ set banks [lsort -command {apply {{a b} {
   expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
 }}} [lmap inst [$block getInsts] { expr { [[$inst getMaster] getName] == "vmu_bank" ? $inst : [continue] } }]]
 set net [[$block findBTerm test_mode] getNet]
+# A database placed with this script in place already has them.
 if { [$block findInst test_mode_buffer] != "NULL" } {
-  utl::error FLW 966 "test_mode is buffered already"
+  utl::info FLW 966 "test_mode is buffered already"
+  return
 }
 set groups {}
 foreach iterm [$net getITerms] {
