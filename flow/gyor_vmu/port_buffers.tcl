@@ -43,9 +43,12 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  # Names without brackets: the flow's SPEF escapes them, and its reader
+  # then finds no such instance (run R5, 1,000 warnings).
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${plain}_buffer]
   if { [$bterm getIoType] == "INPUT" } {
-    set inner [odb::dbNet_create $block bank_$name]
+    set inner [odb::dbNet_create $block bank_$plain]
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $inner
@@ -54,7 +57,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $inner
   } else {
     # The port moves to a net of its own, which keeps the l2_ name.
-    $net rename bank_$name
+    $net rename bank_$plain
     set outer [odb::dbNet_create $block $name]
     $bterm disconnect
     $bterm connect $outer
