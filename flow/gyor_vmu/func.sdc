@@ -70,11 +70,23 @@ set_output_delay {*}$apb -max [expr { 0.45 * $pclk_period }] $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan, south edge
-set scan_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core -max 530 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 530 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Each chain holds the flops of one clock, and the stitch gives the clocks
+# chains in name order, so the last chain, 23, is pclk's. Its ports are
+# timed to pclk, the others to clk.
+set clk_scan_inputs {scan_en test_mode}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 530 [get_ports $clk_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$core -max 530 [get_ports $clk_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$apb -max 530 [get_ports {scan_in[23]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$apb -max 530 [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn are asynchronous to both clocks and enter only through
