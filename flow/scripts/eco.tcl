@@ -218,7 +218,9 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
+    # Not the clock gates: a dont_touch gate's SE pin stops repair of the
+    # scan enable net (RSZ-3006 at global routing on the partition).
+    if { [$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       [$iterm getInst] setDoNotTouch 1
     }
   }
