@@ -31,10 +31,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# The M7 straps land on each partition's M6 supply pins. The halo on the
-# north side is one row, so that the rails of the north strip stay.
+# The M7 straps land on each partition's M6 supply pins. The core grid
+# makes no vias inside the halo, and a rail on the halo's edge lost them
+# all: in run R5 the VSS rail of the last row under the partitions, 2.16
+# um below them, reached the grid only at its west end (0.28 V of drop
+# in the flow's analysis), and the first VDD rail of the north strip, at
+# 0.27 um, read 1.65%. The halo now ends half a row inside each edge row.
+set rows_halo_south [expr { $::env(MACRO_ROWS_HALO_Y) - 0.135 }]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells vmu_bank \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) 0.27"
+  -halo "$::env(MACRO_ROWS_HALO_X) $rows_halo_south $::env(MACRO_ROWS_HALO_X) 0.135"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # TLB MACROS
