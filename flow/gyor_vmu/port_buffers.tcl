@@ -65,6 +65,9 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $outer
   }
   put_in_rows $strip_rows $buffer $pin_x
+  # Packed under the pins: a larger size would overlap its neighbour, as
+  # l2_req_valid[1]'s BUFx6f did at global routing, so its size stays.
+  $buffer setDoNotTouch 1
   incr buffered
 }
 global_connect
