@@ -188,11 +188,93 @@ Detailed routing
 
 Detailed routing on 8 threads went from 14,453 violations after the
 first iteration to 3,635, 3,325, 716 and 517, then 110 after the
-eleventh, 24 after the fourteenth and 18 after the sixteenth, at about
-2 h 20 min. The north strip's 2,228 buffers and their 4,456 stubs are
-the likely cause of the slower start (R2: 2,985 after the second
-iteration); we did not check where the violations lay. The final
-report, the ECO (test_mode buffers, the earlier clock on the reset
-synchronizer, setup repair with sign-off's functional mode), the GDS and
-the top's sign-off had not run when this record was written, so flat
-insertion, skew and flat timing were not measured on R4 and R5.
+eleventh, 24 after the fourteenth and 18 after the sixteenth, and ended
+with none after 2 h 34 min (peak 26.1 GB). The north strip's 2,228
+buffers and their 4,456 stubs are the likely cause of the slower start
+(R2: 2,985 after the second iteration); we did not check where the
+violations lay.
+
+Final report
+~~~~~~~~~~~~
+
+The flow's final report (its own extraction, functional mode with
+``scan_en`` left free) read setup at -36.6 ps from
+``u_request/head_mode[1]`` to ``u_agu/beat_va[148]`` and a TNS of
+-177.2 ps. Its static drop analysis read 1.65% on VDD and 44.6% on VSS.
+We read the VSS node voltages of that analysis: the 360 pins above 10
+mV all lie on one rail, y = 109.62 um, the top edge of the last row
+under the partitions, from x = 114 um east, rising from 27 mV to 281 mV.
+37 of them are logic cells (repeaters of ``u_crossbar`` among them), the
+rest fill and taps. The partitions' grid has a halo of 2.16 um to the
+south, so its edge lay on that rail, and the core grid made no via
+inside it: the floorplan has 4 via shapes on that rail against 256 on
+the VSS rail one row below. The first VDD rail of the north strip, on
+the 0.27 um north halo's edge, had the same 4 and is where VDD's 1.65%
+lies. The halo now ends half a row inside each edge row (2.025 um to
+the south, 0.135 um to the north); a floorplan of R5's netlist with it
+has 256 via shapes on each of the four rails. R5 keeps the defect, so
+its drop will fail sign-off; the next top run has the fix.
+
+The flow's SPEF reader also lost the port buffers' parasitics (1,000
+warnings, "instance l2_req_addr\[0\]_buffer not found"): the buffers'
+names carried the port's brackets. They are now named without them
+(``l2_req_addr_0_buffer``); R5 keeps the old names, which sign-off's
+own extraction reads.
+
+ECO
+~~~
+
+The ECO buffered ``test_mode`` in four groups, gave the core reset's
+last synchronizer stage a clock one buffer earlier, repaired 85 slew
+violations with 93 buffers, and found 17 setup endpoints at up to -36.6
+ps, which 62 resizes and 13 pin swaps took to +11.5 ps in its own
+reading (it repairs with a 15 ps margin). Six hold endpoints took six
+buffers.
+
+Its first attempt had timed ``scan_in[23]`` against ``clk`` into
+``u_reset/u_apb_sync/meta``, the first flop of chain 23, which holds
+pclk's flops: -101 ps, a path that no mode has. The chains are stitched
+by clock in name order, so chain 23 is pclk's; its scan ports are now
+timed to pclk in both modes (the top's SDC, section "Scan"), and the
+path reads +9,183 ps with placement parasitics on R5. That attempt also
+routed clean and was then lost: its script was edited while OpenROAD
+was still reading it, and the run stopped on a broken line after
+routing. The second attempt, with the corrected SDC, was routing when
+this record was written.
+
+R6: both levels from a clean checkout
+-------------------------------------
+
+R6 is ``make NUM_CORES=8 signoff`` in a fresh clone with an empty
+``build/`` and an empty HOME. It found two faults in the scripts, each
+hidden in R4 and R5 by stages built before the change:
+
+- The partition stopped at global routing with RSZ-3006: repair could
+  not buffer the scan enable net, one of whose loads was a clock gate's
+  SE pin, and the clock gates had become dont_touch with the clock
+  buffers after the tree. Only the clock buffers and inverters are now
+  dont_touch, after the tree and in the ECO.
+- The top stopped at global routing with DPL-0033: repair had upsized
+  ``l2_req_valid[1]``'s port buffer to BUFx6f in the packed north
+  strip, and it overlapped its neighbour. The port buffers are now
+  dont_touch.
+
+The partition then ran to its views and sign-off: SIGNOFF PASS, 28
+checks passed, equal to R4 within a few cells:
+
+=================== ============== ============== ==========
+figure              R4             R6             limit
+=================== ============== ============== ==========
+setup, SS           +15.1 ps       +15.1 ps       0
+hold, FF            +2.6 ps        +2.6 ps        0
+drop                0.72%          0.72%          1.0%
+cells placed        26,127         26,123         --
+cell area           3,770.2 um2    3,768.9 um2    --
+routed utilization  56.87%         56.86%         60%
+clock skew          46.2 ps        46.3 ps        --
+power               27.7 mW        27.7 mW        --
+=================== ============== ============== ==========
+
+The top restarted from its floorplan with the halo fix and the port
+buffers' names and sizes fixed, and had not reached detailed routing
+when this record was written.

@@ -40,10 +40,13 @@ R4   vmu_bank final     +8.5 ps    0          repaired  0        0     not kept
 R4   vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,770.2
 R5   gyor_vmu placement -15.9 ps   -64.6 ps   +10.9 ps  --       --    not kept
 R5   gyor_vmu route     -21.0 ps   -33.1 ps   repaired  0        --    not kept
+R5   gyor_vmu final     -36.6 ps   -177.2 ps  repaired  0        0     not kept
+R6   vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
 The records of P1 to P8 are in ``placement.rst``, those of R1 to R3 in
-``first_pass.rst`` and those from R4 on in ``closure.rst``. R4's sign-off
+``first_pass.rst`` and those from R4 on in ``closure.rst``. R6 is
+``make signoff`` from a clean checkout. R4's sign-off
 row is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

@@ -21,7 +21,8 @@ each partition. The partition by unit is in `doc/images/vmu_bank_units.png`
 
 **Status.** The partition `vmu_bank` is signed off: `signoff run
 signoff/vmu_bank.toml --record` gives SIGNOFF PASS on run R4 after its ECO
-(figures in `runs/signoff.csv`). The top
+and again on run R6, built by `make signoff` from a clean checkout, with
+the same figures (in `runs/signoff.csv`). The top
 `gyor_vmu` (run R5) is not yet signed off; its open items are below and in
 `signoff/pending`. Release 1.0 has not been made.
 
@@ -39,9 +40,9 @@ The run records are `runs/first_pass.rst` (R1 to R3) and
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `make bench` |
 | mutants, partition (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | R4 sign-off |
 | core clock, partition | 1176 ps at SS, 5% OCV | setup +15.1 ps, hold +2.6 ps | R4 sign-off |
-| core clock, top | 1176 ps at SS, 5% OCV | -21.0 ps after global routing, open | R5 |
+| core clock, top | 1176 ps at SS, 5% OCV | -36.6 ps in the flow's final report, open | R5 |
 | static IR drop, partition | 1.0% | 0.72% | R4 sign-off |
-| static IR drop, top | 1.5% | 4.29% in R2; 1.24% estimated for R5's grid, open | R2, R5 grid |
+| static IR drop, top | 1.5% | 4.29% in R2; 44.6% on VSS in R5's flow analysis (rails without vias, fixed for the next run), open | R2, R5 |
 | die area, partition | at most 12,700 um2 | 12,254 um2 | R4 sign-off |
 | die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R5 floorplan |
 | utilization, partition | 54%, at most 60% routed | 53.75% at the floorplan, 56.87% routed | R4, `make measure-layout-bank` |
@@ -113,19 +114,22 @@ unreachable). The plan's section "RTL freeze" gives each.
 Every open item that `signoff` judges has a row in `signoff/pending`; the
 own scripts' misses have rows under keys without a colon.
 
-- The top, run R5: after global routing it had no overflow and missed
-  setup by 21.0 ps at SS on the far partitions' `l2_req_valid` masks,
-  which its ECO gives an earlier clock. Detailed routing was at 18
-  violations after its sixteenth iteration when this state was recorded;
-  its final report, ECO, GDS and sign-off have not run.
+- The top, run R5: routed with no violation; its final report read
+  setup at -36.6 ps, which its ECO repaired in its own reading. The
+  floorplan left the rails on the partitions' halo edges almost without
+  vias (44.6% of drop on VSS in the flow's analysis), so R5 cannot pass
+  sign-off's drop; the grid is fixed for the next top run. R5's ECO and
+  sign-off had not finished when this state was recorded.
+- Run R6, `make signoff` from a clean checkout: the partition gave
+  SIGNOFF PASS with R4's figures (setup +15.1 ps, hold +2.6 ps, drop
+  0.72%). It also found two faults in the scripts that R4 and R5 hid
+  (clock gates made dont_touch, port buffers upsized in the packed
+  strip), both fixed; the top was rebuilding from its floorplan.
 - The top's sign-off rows (slack, slew, port buffers, crossings, drop,
-  levels, record) are those of run R2 until R5 is signed off.
+  levels, record) are those of run R2 with what R5 and R6 change.
 - Flat insertion and skew were last measured on R2 and R3 (670 ps and
   136 ps at SS, limits 595 ps and 100 ps). R5's scripted partition tree
   and the top's gate taps are meant to close them.
-- `make signoff` has not yet run from a clean checkout; R4 and R5 were
-  made stage by stage with the Makefile's targets, with stamps of stages
-  already built held old where only a later stage's script changed.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
   `make bench-bad`, because sign-off's mutant build flattens the
