@@ -191,8 +191,16 @@ first iteration to 3,635, 3,325, 716 and 517, then 110 after the
 eleventh, 24 after the fourteenth and 18 after the sixteenth, and ended
 with none after 2 h 34 min (peak 26.1 GB). The north strip's 2,228
 buffers and their 4,456 stubs are the likely cause of the slower start
-(R2: 2,985 after the second iteration); we did not check where the
-violations lay.
+(R2: 2,985 after the second iteration). The violation reports of the
+fifth, tenth and fifteenth iterations put every violation inside one
+5 x 6 um window under ``u_bank2``'s south-east corner (x 334.9 to 340.1
+um, y 103.8 to 109.5 um), between nets of ``u_crossbar/u_slice2``,
+mostly end-of-line keep-out and shorts on M2 and M3. The placed
+database has 179 cells there, most of them AO22 and AO221 of that
+slice: counted in 5 um bins, that bin holds 783 signal pins against 464
+in the next and 112 on average. The strip was not the cause. R6's
+placement has no such bin (at most 464), so we added nothing to the
+placement for it; a pin-density count after placement would catch it.
 
 Final report
 ~~~~~~~~~~~~
