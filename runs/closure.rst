@@ -268,7 +268,10 @@ hidden in R4 and R5 by stages built before the change:
   dont_touch.
 
 The partition then ran to its views and sign-off: SIGNOFF PASS, 28
-checks passed, equal to R4 within a few cells:
+checks passed, equal to R4 within a few cells. ``signoff run
+signoff/vmu_bank.toml --record`` on the same build passed again, with the
+locked limits compared, and its figures replace R4's in
+``runs/signoff.csv``:
 
 =================== ============== ============== ==========
 figure              R4             R6             limit
