@@ -286,6 +286,19 @@ clock skew          46.2 ps        46.3 ps        --
 power               27.7 mW        27.7 mW        --
 =================== ============== ============== ==========
 
+``make scan-flush-bank`` on R6's routed partition passed: 4 chains,
+4,535 flops, 1,198 shift cycles.
+
 The top restarted from its floorplan with the halo fix and the port
-buffers' names and sizes fixed, and had not reached detailed routing
-when this record was written.
+buffers' names and sizes fixed. Placed, it missed setup by 78.3 ps at SS
+(TNS -1,258 ps), the worst a scan output in functional mode (the ECO
+buffers those) and then ``u_agu/beat_va[29]`` into the AGU and request
+logic at -40 ps; R5 had placed at -15.9 ps. The tree took 40 delay
+buffers ahead of the register taps and 58 ahead of the clock gates,
+which it balanced within 5 ps of the registers (none late), and the
+chains took the tree order with 3,224 of 3,914 links inside one leaf.
+Repair after the tree started from -252 ps on a clock gate's enable in
+``u_request``. After global routing: no overflow (10.4% use), setup
+-15.3 ps at SS on ``l2_req_valid[3]`` (TNS -35.5 ps), the path that the
+ECO's earlier reset clock is for. Detailed routing was running when
+this record was written.

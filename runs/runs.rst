@@ -42,6 +42,8 @@ R5   gyor_vmu placement -15.9 ps   -64.6 ps   +10.9 ps  --       --    not kept
 R5   gyor_vmu route     -21.0 ps   -33.1 ps   repaired  0        --    not kept
 R5   gyor_vmu final     -36.6 ps   -177.2 ps  repaired  0        0     not kept
 R6   vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
+R6   gyor_vmu placement -78.3 ps   -1258.4 ps +9.9 ps   --       --    not kept
+R6   gyor_vmu route     -15.3 ps   -35.5 ps   repaired  0        --    not kept
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.

@@ -54,7 +54,7 @@ The run records are `runs/first_pass.rst` (R1 to R3) and
 | DRC, LVS, routing | clean | partition clean | R4 sign-off |
 | flat insertion and skew | 595 ps, 100 ps | 670 ps and 136 ps at SS in R2 and R3, open | `make measure` |
 | flat timing, both levels | no negative slack | open, last measured on R2 and R3 | `make measure` |
-| scan shift through every chain | every chain | partition: 4 chains, 4,535 flops pass | R4, `make scan-flush-bank` |
+| scan shift through every chain | every chain | partition: 4 chains, 4,535 flops pass | R4 and R6, `make scan-flush-bank` |
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
