@@ -295,7 +295,7 @@ buffers' names and sizes fixed. Placed, it missed setup by 78.3 ps at SS
 buffers those) and then ``u_agu/beat_va[29]`` into the AGU and request
 logic at -40 ps; R5 had placed at -15.9 ps. The tree took 40 delay
 buffers ahead of the register taps and 58 ahead of the clock gates,
-which it balanced within 5 ps of the registers (none late), and the
+which it balanced to 562.5 to 579.6 ps against the registers' 574.4 ps, and the
 chains took the tree order with 3,224 of 3,914 links inside one leaf.
 Repair after the tree started from -252 ps on a clock gate's enable in
 ``u_request``. After global routing: no overflow (10.4% use), setup
