@@ -238,7 +238,7 @@ include mk/pictures.mk
 # CHECKS
 CHECK_FLOORPLAN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-.PHONY: check-bank check-bank-bad check-top
+.PHONY: check-bank check-bank-bad check-top check-top-bad
 check-bank:
 	LEVEL=vmu_bank PLACED_DB=$(BANK_RESULTS)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
 
@@ -252,6 +252,15 @@ check-bank-bad: $(BANK_RESULTS)/3_3_place_gp.odb
 
 check-top: $(TOP_RESULTS)/3_place.odb
 	LEVEL=gyor_vmu PLACED_DB=$(TOP_RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+# The top's bad input: l2_req_valid[0] moved to the south edge.
+check-top-bad: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(BUILD)/check_bad_top
+	cp $(TOP_RESULTS)/2_floorplan.odb $(BUILD)/check_bad_top/
+	IN_DB=$(TOP_RESULTS)/3_place.odb OUT_DB=$(BUILD)/check_bad_top/3_place.odb PIN='l2_req_valid[0]' \
+	  openroad -no_init -no_splash -exit flow/scripts/misplace_pin.tcl
+	if LEVEL=gyor_vmu PLACED_DB=$(BUILD)/check_bad_top/3_place.odb $(CHECK_FLOORPLAN); then \
+	  echo "the floorplan check passed a misplaced pin"; exit 1; fi
 
 .PHONY: lint
 lint:

@@ -282,7 +282,14 @@ Floorplan
   after global placement because its routability rounds did not converge
   with the strip's wiring, and the top now places for timing and density
   only. The port side of every L2 net is ``dont_touch``, so repair leaves
-  the stubs alone.
+  the stubs alone, and so is each port buffer, which has no free site
+  beside it to grow into (R6 stopped at global routing when repair
+  upsized one).
+* The partitions' power grid halo is 2.025 um to the south and 0.135 um
+  to the north, so it ends half a row inside the last row under the
+  partitions and the first row of the north margin. R5's halo ended on
+  those rows' rails (2.16 um and 0.27 um), where the core grid made 4
+  vias a rail instead of 256 (``flow/gyor_vmu/pdn.tcl``).
 * Each partition's reset register, ``g_bank_reset[b].bank_rst_n_q``, is
   placed and held in the first row south of the partition's ``rst_n`` pin,
   past the keep-out (``flow/gyor_vmu/place.tcl``). In R5 the four sit at

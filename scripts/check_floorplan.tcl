@@ -137,15 +137,27 @@ foreach macro $macros {
     item [expr { [$macro getOrient] in {R0 MY} }] macro_orientation/$name \
       "[$macro getOrient] (R0 or MY keep the M4 supply stripes east-west)"
   }
+  # The top's north margin holds rows one row clear of the partitions
+  # (Gyor-VMU floorplan, section "Floorplan"); they count apart.
   set intruders 0
+  set strip 0
+  set margin [expr { [dict exists $settings PARTITION_NORTH_MARGIN] ?
+    round([dict get $settings PARTITION_NORTH_MARGIN] * $dbu) : 0 }]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if { [$row_box xMax] > [$box xMin] - $halo && [$row_box xMin] < [$box xMax] + $halo &&
          [$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo } {
-      incr intruders
+      if { $master == "vmu_bank" && [$row_box yMin] > [$box yMax] &&
+           [$row_box yMax] <= [$box yMax] + $margin } {
+        incr strip
+      } else {
+        incr intruders
+      }
     }
   }
-  item [expr { $intruders == 0 }] macro_keepout/$name "$intruders row segments within [um $halo] um"
+  set note [expr { $master == "vmu_bank" ? ", $strip rows of the north strip" : "" }]
+  item [expr { $intruders == 0 }] macro_keepout/$name \
+    "$intruders row segments within [um $halo] um$note"
 }
 
 # SCAN
@@ -352,9 +364,19 @@ if { $level == "vmu_bank" } {
       set bank [lindex $partitions [expr { $index / $width }] 1]
       set pin_name [expr { $width > 1 ? "$base\[[expr { $index % $width }]\]" : $base }]
       set iterm [$bank findITerm $pin_name]
+      set offset 0
+      if { $iterm == "NULL" } {
+        # A bit that the partition does not have (the upper request id
+        # bits) sits on the next M5 tracks east of the partition's bit 0.
+        set iterm [$bank findITerm "$base\[0\]"]
+        if { $iterm == "NULL" } {
+          set iterm [$bank findITerm $base]
+        }
+        set offset [expr { ($index % $width) * [[[ord::get_db_tech] findLayer M5] getPitch] }]
+      }
       if { $iterm != "NULL" } {
         set box [$iterm getBBox]
-        set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set partition_x [expr { ([$box xMin] + [$box xMax]) / 2 + $offset }]
       }
     }
     if { $partition_x == "" || $partition_x != $x } {
