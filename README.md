@@ -93,6 +93,8 @@ make signoff     # both levels to GDS, signoff run on each, then the own
                  # shift); hours, outside CI
 make views       # the hand-off views from the signed-off databases
 make bench-bad   # the bench's own checks on their bad inputs
+make check-top   # the floorplan check on the top's placement; check-top-bad
+                 # runs it on a moved L2 pin, where it must fail
 make model       # the Murphi models (outside CI)
 ```
 
