@@ -300,5 +300,8 @@ chains took the tree order with 3,224 of 3,914 links inside one leaf.
 Repair after the tree started from -252 ps on a clock gate's enable in
 ``u_request``. After global routing: no overflow (10.4% use), setup
 -15.3 ps at SS on ``l2_req_valid[3]`` (TNS -35.5 ps), the path that the
-ECO's earlier reset clock is for. Detailed routing was running when
-this record was written.
+ECO's earlier reset clock is for. Detailed routing on 8 threads had
+12,224 violations after its first iteration (R5: 14,453) and 2,700
+after its second (R5: 3,635), about 27 and 12 minutes each, and was
+still running when this record was written; its result, the ECO and the
+top's sign-off are the next steps.

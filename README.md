@@ -126,7 +126,9 @@ own scripts' misses have rows under keys without a colon.
   SIGNOFF PASS with R4's figures (setup +15.1 ps, hold +2.6 ps, drop
   0.72%). It also found two faults in the scripts that R4 and R5 hid
   (clock gates made dont_touch, port buffers upsized in the packed
-  strip), both fixed; the top was rebuilding from its floorplan.
+  strip), both fixed. The top, rebuilt from its floorplan with the grid
+  fix, routed globally with no overflow at -15.3 ps and was in detailed
+  routing when this state was recorded.
 - The top's sign-off rows (slack, slew, port buffers, crossings, drop,
   levels, record) are those of run R2 with what R5 and R6 change.
 - Flat insertion and skew were last measured on R2 and R3 (670 ps and
