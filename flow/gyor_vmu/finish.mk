@@ -9,5 +9,6 @@ export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
 export ECO_EARLY_CLOCK = u_reset/u_core_sync/q$$_DFF_P_
 # Run R5 was placed while test_mode's buffers still went in ahead of
 # global placement, which removed them. On a database placed since, the
-# script finds its buffers and does nothing.
-export ECO_EXTRA_TCL = $(LEVEL_DIR)/test_mode.tcl
+# script finds its buffers and does nothing. The nets that test_mode's case
+# analysis holds constant are repaired for slew with it free.
+export ECO_EXTRA_TCL = $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/constant_nets.tcl
