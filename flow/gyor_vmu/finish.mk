@@ -10,5 +10,7 @@ export ECO_EARLY_CLOCK = u_reset/u_core_sync/q$$_DFF_P_
 # Run R5 was placed while test_mode's buffers still went in ahead of
 # global placement, which removed them. On a database placed since, the
 # script finds its buffers and does nothing. The nets that test_mode's case
-# analysis holds constant are repaired for slew with it free.
-export ECO_EXTRA_TCL = $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/constant_nets.tcl
+# analysis holds constant are repaired for slew with it free, and the
+# detailed route after the edits starts from no wires.
+export ECO_EXTRA_TCL = $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/constant_nets.tcl \
+  $(LEVEL_DIR)/eco_route.tcl
