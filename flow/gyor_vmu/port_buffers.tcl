@@ -21,6 +21,7 @@ source [file join [file dirname [info script]] test_mode.tcl]
 # (-7.8 ps). A constant output keeps its tie cell, moved into the strip.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set buffered 0
+set port_buffers {}
 set ties 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -65,12 +66,18 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $outer
   }
   put_in_rows $strip_rows $buffer $pin_x
-  # Packed under the pins: a larger size would overlap its neighbour, as
-  # l2_req_valid[1]'s BUFx6f did at global routing, so its size stays.
-  $buffer setDoNotTouch 1
+  lappend port_buffers $buffer
   incr buffered
 }
 global_connect
+# Packed under the pins: a larger size would overlap its neighbour, as
+# l2_req_valid[1]'s BUFx6f did at global routing, so each size stays.
+# Only after global_connect, which skips a dont_touch cell (ODB-0383): run
+# R6 left the supply pins of all 2,228 buffers open, and sign-off's grid
+# check failed on them.
+foreach buffer $port_buffers {
+  $buffer setDoNotTouch 1
+}
 utl::info FLW 962 "$buffered L2 port buffers and $ties tie cells in the north strip"
 
 
