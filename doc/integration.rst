@@ -1,22 +1,25 @@
 Integration notes
 =================
 
-Gyor-VMU is delivered as one hard block, ``gyor_vmu``, 461.376 x 228.15 um
-(run R2), that holds four copies of the hardened partition ``vmu_bank``,
-112.32 um a side (run R1), in one row along its north edge. These notes
+Gyor-VMU is delivered as one hard block, ``gyor_vmu``, 455.004 x 225.18 um
+(run R6), that holds four copies of the hardened partition ``vmu_bank``,
+110.7 um a side (run R6), in one row along its north edge. These notes
 are for the chip team that places it. The ports and their behaviour are
 specified in the Gyor-VMU interface, and the pin sides in the Gyor-VMU
 floorplan.
 
-Every figure below names the run that produced it. Runs R1 to R3 are
-described in the record "First full pass: R1 to R3". R1 is the partition
-after its ECO, R2 the top with its sign-off run, and R3 the partition's
-sign-off run. These figures will change with the next pass, and the run
-name marks each one that has to be updated.
+Every figure below names the run that produced it. R6 is ``make signoff``
+from a clean checkout, with an empty ``build/`` folder; its record is in
+"Closure: runs R4 to R6". Runs R1 to R3 are described in "First full
+pass: R1 to R3", and appear here only where R6 has no figure of its own.
 
-The block is not signed off. The partition's sign-off run reads SIGNOFF
-OPEN (R3) and the top's SIGNOFF FAIL (R2). The open items that matter to
-the chip are listed at the end.
+The block is not yet signed off. The partition's sign-off run reads
+SIGNOFF PASS (R6, recorded). The top's reads SIGNOFF FAIL (R6, recorded):
+setup misses by 35.1 ps at SS on seven endpoints, seven signal pins and two
+clock pins are over their slew limits, and the supply pins of the L2 port
+buffers are on no net, which stops the drop analysis. The open items that
+matter to the chip are listed at the end. These views are therefore the
+views of a run that is not signed off, and a later run will replace them.
 
 Views
 -----
@@ -29,25 +32,27 @@ scratch on each run and is not committed.
 ================ ========== ====================== ====================================== ========
 view             level      corners and modes      file in ``build/views/``               run
 ================ ========== ====================== ====================================== ========
-GDS              partition  --                     ``vmu_bank/vmu_bank.gds``              R1
-GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R2
-LEF abstract     partition  --                     ``vmu_bank/vmu_bank.lef``              R1
-Liberty          partition  SS, TT, FF             ``vmu_bank/vmu_bank_slow.lib``,        R1
+GDS              partition  --                     ``vmu_bank/vmu_bank.gds``              R6
+GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R6
+LEF abstract     partition  --                     ``vmu_bank/vmu_bank.lef``              R6
+Liberty          partition  SS, TT, FF             ``vmu_bank/vmu_bank_slow.lib``,        R6
                                                    ``_typical.lib``, ``_fast.lib``
-netlist          partition  --                     ``vmu_bank/vmu_bank.v``                R1
-netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R2
-SPEF             partition  SS, TT, FF             ``vmu_bank/vmu_bank_SS.spef``,         R3
+netlist          partition  --                     ``vmu_bank/vmu_bank.v``                R6
+netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R6
+SPEF             partition  SS, TT, FF             ``vmu_bank/vmu_bank_SS.spef``,         R6
                                                    ``_TT.spef``, ``_FF.spef``
-SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R2
+SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R6
                                                    ``_TT.spef``, ``_FF.spef``
-SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R2, R3
+SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R6
                                                    ``_shift.sdc``
-scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R1, R2
-sign-off report  each       --                     ``<level>/<level>_signoff.json``       R2, R3
+scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R6
+sign-off report  each       --                     ``<level>/<level>_signoff.json``       R6
 platform setup   --         --                     ``setup_platform.sh``                  --
 ================ ========== ====================== ====================================== ========
 
-The corners are those of the ASAP7 libraries:
+Both levels' views come from the ECO variant of the flow (``eco/`` in each
+level's results), which is what sign-off reads. The corners are those of
+the ASAP7 libraries:
 
 ====== ========= ============ ==================
 corner voltage   temperature  Liberty name
@@ -78,21 +83,23 @@ How the partition's views are written
 The partition's Liberty views and abstract are written from its database
 after the ECO, with the flow's own extraction, one corner a session. With
 two corners in one session the fast view would take the slow
-clock-to-output. The SDC is read with ``::bank_abstract`` set, which drops the driving cell
-of every input, ``clk`` included, because the timing model would otherwise
-count the driver into every arc and into the clock insertion, and the top
-adds its own. The flow leaves ``scan_en`` free while it writes them, so the
-views also carry the scan arcs.
+clock-to-output. The SDC is read with ``::bank_abstract`` set, which drops
+the driving cell of every input, ``clk`` included, because the timing
+model would otherwise count the driver into every arc and into the clock
+insertion, and the top adds its own. The flow leaves ``scan_en`` free
+while it writes them, so the views also carry the scan arcs.
 
 ``make views`` checks this path. It runs the write script again on the
 signed-off database in a scratch folder, one session for each corner,
 reads back the constraints that each session applied, and requires that
 no port has a driving cell and that the new Liberty files and abstract are
-byte for byte the ones handed off. All three corners passed. The mean clock
-arrival at the partition's flops, which the views carry as the clock
-insertion, is 243.4 ps at SS, 183.5 ps at TT and 150.2 ps at FF (R1). With
-the driving cell left on, the same session gives 297.6 ps at SS and a
-different Liberty file.
+byte for byte the ones handed off. On R6's partition all three corners
+passed (``make views-liberty-slow``, ``-typical`` and ``-fast`` in the
+clean build). The mean clock arrival at the partition's flops, which the
+views carry as the clock insertion, is 260.7 ps at SS, 196.9 ps at TT and
+161.1 ps at FF on the flow's extraction (R6). Sign-off, with its own
+extraction and the partition SDC's driver on ``clk``, reads 254.1, 191.0
+and 155.9 ps and 46.3 ps of skew (R6).
 
 Checks made by ``make views``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,23 +119,22 @@ Liberty write path       see above
 ======================== ================================================================
 
 The GDS check reads each file with KLayout's Python module
-(``$PYTHON_EXE``) and found 230 cells and 785 labels in the partition's
-GDS and 269 cells and 3,280 labels in the top's, none matching. Every
-source is a make variable (``VIEWS_BANK_GDS``, ``VIEWS_TOP_SPEF_DIR``,
-``VIEWS_SIGNOFF`` and so on in ``mk/views.mk``), so a release build can
-point them elsewhere. The views of runs R1 to R3 were written with
-
-::
-
-   make views VIEWS_SIGNOFF=build/signoff_R2R3
-
-in 1 min 45 s, with 2 threads.
+(``$PYTHON_EXE``). On R6 (``make views`` in the clean build) it found
+208 cells and 781 labels in the partition's GDS and 271 cells and 3,282
+labels in the top's, none matching. The same run found every signed
+source equal to the digest in its level's sign-off report, both
+netlists equal to the ones sign-off extracted, and no text view naming a
+256x128 macro; its manifest records the partition's verdict PASS and the
+top's FAIL. Every source is a make variable
+(``VIEWS_BANK_GDS``, ``VIEWS_TOP_SPEF_DIR``, ``VIEWS_SIGNOFF`` and so on
+in ``mk/views.mk``), so a release build can point them elsewhere.
 
 ``make views-bad`` runs each check once on an input that it must reject:
 a GDS written at run time with a cell named ``fakeram7_256x128``, a missing
 abstract, a sign-off report with a changed GDS digest, a netlist edited
 after sign-off, a netlist naming ``fakeram_256x128``, and the write script
-with the driving cells left on. Each failed for the reason expected.
+with the driving cells left on. Each failed for the reason expected when
+it was written (on the views of R1 to R3); it has not been run on R6.
 
 The withdrawn macro
 -------------------
@@ -174,26 +180,27 @@ Clocks and modes
 
 ========== ======== ================ ============================ ===============================
 pin        period   position         mean arrival at the top's    latest flop and skew, flat over
-                                     registers, SS / TT / FF (R2) both levels (R2 and R3)
+                                     registers, SS / TT / FF (R6) both levels (R6)
 ========== ======== ================ ============================ ===============================
-``clk``    1176 ps  south edge, 1 um 599.4 / 465.5 / 388.6 ps     669.6 ps and 136.2 ps at SS,
-                    from the                                      439.3 ps and 79.5 ps at FF
+``clk``    1176 ps  south edge, 1 um 559.5 / 435.4 / 363.5 ps     635.9 ps and 96.2 ps at SS,
+                    from the                                      428.6 ps and 74.5 ps at FF
                     southwest corner
-``pclk``   10 ns    south edge,      102.6 / 71.6 / 54.4 ps       110.9 ps and 3.0 ps at SS
+``pclk``   10 ns    south edge,      101.5 / 76.3 / 62.2 ps       --
                     middle third
 ========== ======== ================ ============================ ===============================
+
+Sign-off counts 71.1 ps of skew over the top's own registers and a clock
+slew of 96.4 ps at TT on two pclk pins, over its 60 ps limit (R6). The
+flat insertion of 635.9 ps at SS is over the limit of 595 ps; the flat
+skew meets its 100 ps (``make measure``, R6).
 
 * ``clk`` and ``pclk`` are asynchronous. Every crossing has a two-flop
   synchronizer or a toggle handshake, and every path between them is bound
   by ``set_max_delay`` of one ``clk`` period with no hold check.
-* The top's tree drives each partition's ``clk`` pin. Sign-off counts 79.7 ps
-  of skew over the top's own registers (R2). Flat over both levels the
-  insertion is 669.6 ps at SS against a limit of 595 ps, and the skew
-  136.2 ps against 100 ps (R2 and R3), both open.
-* A partition's flops arrive on average 243.4 ps after its ``clk`` pin at
-  SS on the flow's extraction (R1). Sign-off reads the partition's SDC with
-  its BUFx2 driver on every input, the clock included, and counts 274.0 ps
-  and 53.0 ps of skew (R3).
+* The top's tree drives each partition's ``clk`` pin from a tap of its
+  own, delayed so that the partition's flops arrive with the top's own.
+  Gated registers of the top hang on taps of their own, ahead of their
+  gates.
 * Two modes are timed. In the functional mode ``scan_en`` and
   ``test_mode`` are 0. In scan shift both are 1 and both clocks run at
   100 MHz.
@@ -207,9 +214,9 @@ Port budgets
 Each port delay is the time that the chip spends outside the block,
 counted from the mean clock arrival at the block's registers. The chip's
 registers on these paths must therefore be clocked at the block's mean
-insertion (599.4 ps after the ``clk`` pin at SS, R2). Every minimum delay
-is 0. Every input is timed with a BUFx2_ASAP7_75t_R driver and every output
-with 5 fF of load.
+insertion (559.5 ps after the ``clk`` pin at SS, R6). Every minimum delay is 0. Every input is
+timed with a BUFx2_ASAP7_75t_R driver and every output with 5 fF of load.
+Every top port that switches has a buffer of its own next to its pin.
 
 ==================== ============================================ ========== ========== ======
 edge                 ports                                        input      output     clock
@@ -218,14 +225,17 @@ west                 ``seq_*``, ``seq_ready``, ``rf_*``           470 ps     530
 north                ``l2_*``                                     590 ps     590 ps     clk
 south, west third    ``ptw_*``                                    530 ps     530 ps     clk
 south, middle third  ``apb_*``                                    4500 ps    4500 ps    pclk
-south, east third    ``scan_in``, ``scan_en``, ``test_mode``,     530 ps     530 ps     clk
-                     ``scan_out``
+south, east third    ``scan_in[0:22]``, ``scan_en``,              530 ps     530 ps     clk
+                     ``test_mode``, ``scan_out[0:22]``
+south, east third    ``scan_in[23]``, ``scan_out[23]``            530 ps     530 ps     pclk
 south, beside clk    ``rst_n``                                    see below  --         --
 south, middle third  ``presetn``                                  see below  --         --
 ==================== ============================================ ========== ========== ======
 
-The two resets have no clock. Each is bound by ``set_max_delay`` of one
-``clk`` period from its pin, without clock latency, and has no hold check.
+Scan chain 23 holds the flops of ``pclk``, so its ports are timed to
+``pclk``. The two resets have no clock. Each is bound by
+``set_max_delay`` of one ``clk`` period from its pin, without clock
+latency, and has no hold check.
 
 The delays are the same in both modes. In the functional mode they count
 against the 1176 ps period of ``clk`` and the 10 ns of ``pclk``. In the
@@ -245,6 +255,13 @@ return      ``rsp_*``, ``replay_req``, ``work_req``,              --       600 p
 L2 link     ``l2_*``                                              600 ps   600 ps
 scan        ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out`` 600 ps   600 ps
 =========== ===================================================== ======== ========
+
+The partition's L2 input budget of 600 ps no longer matches the top: the
+top's L2 inputs reach a partition pin through the pin's port buffer and
+its wire, which the 590 ps of the top's budget leave less time for than
+the partition assumes. The top is timed through the partition's views, so
+its sign-off sees the real figure; the partition's own budget is the
+figure it was closed against.
 
 Resets
 ------
@@ -267,10 +284,9 @@ reset       minimum length                   what it clears
   transfer is in flight across it. The L2 far end drops a write whose
   second beat it has not received. Data held in the buffer is lost.
 * The core is in reset from the third rising edge of ``clk`` after
-  ``rst_n`` falls. In the RTL since commit 69ccf08 the partitions take the
-  reset through a register of the top placed beside each of them, so they
-  enter and leave reset one edge after the top's flops. The layouts of
-  runs R1 to R3 predate that register.
+  ``rst_n`` falls. The partitions take the reset through a register of the
+  top placed beside each of them, so they enter and leave reset one edge
+  after the top's flops.
 * ``presetn`` alone clears CTRL and leaves the core's traffic running.
   ``rst_n`` alone leaves CTRL unchanged, and APB accesses continue.
 * ``scan_en`` and ``test_mode`` must be low through both resets in
@@ -280,31 +296,35 @@ Power
 -----
 
 The supply nets are ``VDD`` (0.70 V nominal) and ``VSS``. The top's supply
-pins are its M9 straps, 1.6 um wide at 21.6 um pitch for each net, over
-the whole die. Inside, an M8 mesh and M7 straps over everything reach the
-partitions, whose own supply pins are M6 straps (0.288 um wide, 5.4 um
-pitch). The block uses every metal layer up to M9, so the chip routes
-nothing over it.
+pins are its M9 straps, 2.0 um wide at 10.8 um pitch for each net, over
+the whole die. Inside, M8 straps (2.0 um, 5.4 um pitch) and M7 straps
+(0.544 um, 5.4 um pitch) over everything reach the partitions, whose own
+supply pins are M6 straps (0.288 um wide, 5.4 um pitch). The block uses
+every metal layer up to M9, so the chip routes nothing over it.
 
 The drop analysis feeds each net at bumps on a 50 um grid, snapped to the
 nearest M9 strap of the net, with ``VSS`` offset by half the grid from
 ``VDD``. Each bump is three points 6 um apart along its strap, under a
-16 um pad, which gives 36 bumps and 108 points for each net
+16 um pad, which gives 108 points for ``VDD`` and 96 for ``VSS``
 (``signoff/gyor_vmu.power.toml``, written by ``make power-sources``). A
 chip bump map coarser than this needs a new drop analysis.
 
 =================== ============ ========== ============== ======= ======
 level               power        energy     static drop    limit   run
 =================== ============ ========== ============== ======= ======
-partition           28.1 mW      667.6 nJ   1.16%          1.0%    R3
-top with its four   128.8 mW     3,056 nJ   4.29% on VDD,  1.5%    R2
-partitions                                  3.27% on VSS
+partition           27.7 mW      658.2 nJ   0.72%          1.0%    R6
+top with its four   126.9 mW     3,010.6 nJ not counted    1.5%    R6
+partitions                                  (see below)
 =================== ============ ========== ============== ======= ======
+
+Sign-off could not count the top's drop in R6, because the supply pins of
+the L2 port buffers are on no net. On a copy of R6's database with those
+pins connected, which is not a signed database, ``signoff run --only
+power,ir`` read 1.36% on ``VDD`` and 1.04% on ``VSS``.
 
 Power and energy are those of the bench's sustained workload, 23,731 ns
 at 850 MHz. The macros are counted by fixed figures, because the fakeram
-views carry no real power data. Both drop figures are over their limits
-and open.
+views carry no real power data.
 
 Scan and test mode
 ------------------
@@ -318,17 +338,18 @@ lockup latch. Shift runs at 100 MHz on both clocks with ``scan_en`` and
 =========== =========================================== ======= ======== ========
 chains      flops                                       clock   flops    longest
 =========== =========================================== ======= ======== ========
-0 to 15     chain 4b + i is chain i of ``u_bank<b>``    clk     19,172   1,199
-16 to 22    the top's own                               clk     3,870    553
+0 to 15     chain 4b + i is chain i of ``u_bank<b>``    clk     18,140   1,134
+16 to 22    the top's own                               clk     3,874    554
 23          the top's own                               pclk    48       48
 =========== =========================================== ======= ======== ========
 
-The listings are from R1 and R2, and the scan shift simulation passed all
-24 chains on the routed netlists. Loading one pattern takes 1,199 shift
-cycles, 11.99 us. In test mode every reset synchronizer is bypassed, and
-in the RTL since commit 69ccf08 the partitions' reset register too, so the
-resets act straight from their pins. Every clock gate is open while
-``scan_en`` is high. Capture has not been simulated.
+The listings are from R6. Chains are stitched by placement and then
+reordered along the clock tree, so that most neighbours share a leaf.
+``make scan-flush-top`` passed all 24 chains, 22,062 flops, on R6's
+routed netlists. The longest chain holds 1,134 flops, so loading one pattern takes at least 1,134 shift cycles, 11.34 us. In
+test mode every reset synchronizer and the partitions' reset registers are
+bypassed, so the resets act straight from their pins. Every clock gate is
+open while ``scan_en`` is high. Capture has not been simulated.
 
 What the chip must provide
 --------------------------
@@ -342,7 +363,7 @@ What the chip must provide
 * For each L2 link: request credits, the requests performed in the order
   sent, and responses only to ids that the bank sent. The upper bits of
   each ``l2_req_id`` are 0 and the upper bits of ``l2_rsp_id`` are not
-  read (RTL since commit 9c82086).
+  read.
 * ``scan_en`` and ``test_mode`` tied low in functional operation, and a
   tester or compressor on the 24 ``scan_in`` and ``scan_out`` pins.
 * Supply bumps no coarser than those of the drop analysis, and no routing
@@ -353,18 +374,14 @@ What the chip must provide
 Open items
 ----------
 
-* The top's sign-off (R2) misses setup by 54.8 ps at SS on the scan inputs
-  and hold by 7.8 ps at FF on the L2 response stubs. Flat over both
-  levels, setup misses by 70.4 ps at SS and hold by 34.1 ps at FF in the
-  functional mode (R2 and R3).
-* Clock insertion (669.6 ps) and skew (136.2 ps) at SS are over their
-  limits (R2 and R3).
-* Static drop is 4.29% at the top (R2) and 1.16% in the partition (R3).
-* The partition misses setup by 16.3 ps at SS (R3). Its Liberty views are
-  timed on the flow's extraction, which reads these paths about 15 ps
-  better than sign-off's.
-* Every view is of the RTL of commit c3d41e6. Commits 9c82086 (the
-  partition's L2 ids narrowed to the line buffer index) and 69ccf08 (the
-  partitions' reset register) change the partition's ports and the top's
-  reset path, so all views will change with the next pass. The top's
-  ports keep their widths.
+* The top's sign-off (R6) misses setup by 35.1 ps at SS on seven
+  endpoints: a west input (``seq_stride[2]``) into the request unit, and
+  the micro-TLB compare into clock gate enables in ``u_request``. Flat
+  over both levels, functional setup misses by 28.3 ps at SS; hold and
+  shift pass.
+* Flat clock insertion is 635.9 ps at SS against 595 ps (R6).
+* Seven signal pins are up to 348 ps at SS against 320 ps, and the APB
+  reset synchronizer's clock pins 96.4 ps at TT against 60 ps (R6).
+* The L2 port buffers' supply pins are on no net in R6's database. The
+  script is fixed; the next top run from placement carries the fix.
+* The partition's L2 input budget does not match the top's, as above.

@@ -302,6 +302,120 @@ Repair after the tree started from -252 ps on a clock gate's enable in
 -15.3 ps at SS on ``l2_req_valid[3]`` (TNS -35.5 ps), the path that the
 ECO's earlier reset clock is for. Detailed routing on 8 threads had
 12,224 violations after its first iteration (R5: 14,453) and 2,700
-after its second (R5: 3,635), about 27 and 12 minutes each, and was
-still running when this record was written; its result, the ECO and the
-top's sign-off are the next steps.
+after its second (R5: 3,635). That run was stopped with the session and
+restarted from the same global route (``make NUM_CORES=8 top-eco-gds``
+in the clean build): 12,224, 2,700 and 2,177 violations after the first
+three iterations, 3 after the sixth, and none after 1 h 4 min in all
+(R5: 2 h 34 min).
+
+The flow's final report on the routed top read setup -27.4 ps at SS
+(TNS -77.0 ps), on ``u_agu/beat_va[19]`` through the micro-TLB's compare
+into a clock gate's enable in ``u_request``, and no hold miss. Its drop
+analysis read 3.4 mV on VDD and 6.2 mV on VSS (0.48% and 0.88%), against
+R5's 44.6% on VSS before the halo fix. It listed 15 pins over the 320 ps
+slew limit, eight of them far over:
+
+=========================== ========== =================================
+pin                         slew       net
+=========================== ========== =================================
+``test_mode_buffer0/A``     1,123.7 ps the test_mode trunk, about 450 um
+``test_mode_buffer1/A``     1,032.4 ps from one BUFx12f at the pin
+``test_mode_buffer2/A``     765.0 ps
+``test_mode_buffer3/A``     635.5 ps
+``_16_/B`` and three more   474.5 to   the reset bypass select, one
+                            533.5 ps   NAND2x2 to the four partitions'
+                                       reset muxes
+others                      at most    crossbar and micro-TLB nets
+                            333.8 ps
+=========================== ========== =================================
+
+Both nets are constant under the functional constraints, which hold
+``test_mode`` at 0, and repair skips a constant net: with the case
+analysis removed, ``repair_design`` on the same database found 66 nets
+to repair instead of 64, the two extra being these. The ECO now runs its
+slew repair once with ``test_mode`` free and sets the constant again
+before its own repair (``flow/gyor_vmu/constant_nets.tcl``).
+
+The ECO's first run with that fix repaired 3 setup endpoints and put in
+429 hold buffers (hold is repaired with a 5 ps margin wherever the
+earlier clock of the reset synchronizer applies, that is, over the whole
+design), routed 1,512 nets again with the other wires kept, and then
+stopped in the third iteration of detailed routing (6,124 and then 544
+violations) with DRT-1231: the SI pin of ``u_crossbar/lane_addr_hi[26]``,
+a flop that no edit had moved, had no access point. The top's ECO now
+destroys every wire ahead of its detailed route and routes each net
+again along the incremental global route's guides
+(``flow/gyor_vmu/eco_route.tcl``); the partition's ECO is unchanged.
+With that, the ECO (same edits: 72 slew buffers in 63 nets, 3 setup
+endpoints, 429 hold buffers) destroyed 31,800 wires and routed clean in
+about an hour (12,184 and 2,526 violations after the first two
+iterations, 0 at the end). Its final report read setup -28.3 ps (TNS
+-83.5 ps), no better than before it: the repair was made on the
+extraction of the wires that the reroute then replaced. Seven pins were
+still over 320 ps, the worst 348 ps on the test_mode trunk's new repair
+buffer, where the repair had judged the old wire's 80 fF. Its drop
+analysis read 0.51% on VDD.
+
+Top sign-off, R6
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gyor_vmu.toml -j 8 --record`` on the ECO's
+database, with the locked limits compared: SIGNOFF FAIL, 22 checks
+passed. Its rows are in ``runs/signoff.csv``.
+
+=========== ======== ===================================================
+check       result   what
+=========== ======== ===================================================
+crossings   pass     no chain ends on a first stage; its pending row is
+                     removed
+grid        fail     4,456 supply pins on no net: the 2,228 L2 port
+                     buffers were made dont_touch before global_connect,
+                     which skips such cells (ODB-0383)
+ir          error    the port buffers' current cannot be placed; see below
+electrical  fail     port buffers pass (row removed); slew 7 pins at SS,
+                     worst 348 ps
+slack       open     setup -35.1 ps at SS, 7 of 9,506 endpoints, TNS
+                     -174.7 ps; hold +7.1 ps at FF
+clocks      fail     slew 96.4 ps at TT (limit 60 ps) on the APB reset
+                     synchronizer's two flops
+levels      pass     the partition's PASS on the same GDS; row removed
+record      pass     rows written; row removed
+others      pass     drc, lvs, routing, equiv, gatesim, mutants, bench,
+                     coverage, sdc, constrained and the rest
+=========== ======== ===================================================
+
+The two setup paths: ``seq_stride[2]`` (a west input with a 470 ps
+budget) into ``u_request/token_now`` at -35.1 ps, and
+``u_agu/beat_va[57]`` through the micro-TLB's tag compare and the
+arbiter into the enable of a clock gate in ``u_request`` at -28.3 ps,
+where the gate's clock pin is about 205 ps ahead of the launching flop's
+and the gate's setup is 69 ps. The clock slew is on a pclk leaf that the
+tree drew from x = 181 to 205 um, where the APB flops are, to the reset
+synchronizer at x = 58 um.
+
+We checked the drop on a copy of the database with the port buffers'
+supply pins connected (a probe, not a signed database): ``signoff run
+--only power,ir`` read 1.36% on VDD at ``u_bank3`` and 1.04% on VSS at
+``u_bank2``, against 1.5%, with 126.9 mW. The halo fix closed the drop.
+
+``make measure`` on R6's sign-off netlists and parasitics:
+
+================== ============== ============== ==========
+figure             R2 and R3      R6             limit
+================== ============== ============== ==========
+insertion, SS      669.6 ps       635.9 ps       595 ps
+insertion, FF      439.3 ps       428.6 ps       595 ps
+skew, SS           136.2 ps       96.2 ps        100 ps
+skew, FF           79.5 ps        74.5 ps        100 ps
+func setup, SS     -70.4 ps       -28.3 ps       0
+func hold, FF      -34.1 ps       +2.6 ps        0
+shift              pass           pass           --
+top utilization    52.8%          53.07%         58%
+channels           4.03 um        4.07 um        12 um
+================== ============== ============== ==========
+
+``make scan-flush-top`` passed on R6: 24 chains, 22,062 flops, 1,198
+shift cycles. The port buffers' supply fix is committed in
+``flow/gyor_vmu/port_buffers.tcl``; no top has been placed with it, and
+the remaining setup, slew and clock slew misses need a run from
+placement. Each is listed in ``signoff/pending``.

@@ -44,6 +44,9 @@ R5   gyor_vmu final     -36.6 ps   -177.2 ps  repaired  0        0     not kept
 R6   vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
 R6   gyor_vmu placement -78.3 ps   -1258.4 ps +9.9 ps   --       --    not kept
 R6   gyor_vmu route     -15.3 ps   -35.5 ps   repaired  0        --    not kept
+R6   gyor_vmu final     -27.4 ps   -77.0 ps   repaired  0        0     not kept
+R6   gyor_vmu ECO       -28.3 ps   -83.5 ps   repaired  0        0     not kept
+R6   gyor_vmu sign-off  -35.1 ps   -174.7 ps  +7.1 ps   --       clean 4,232.1
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.

@@ -12,49 +12,54 @@ flow's platform copy leaves it out.
 
 ![gyor_vmu by unit](doc/images/gyor_vmu_units.png)
 
-The top `gyor_vmu` after its clock tree (run R5, `make picture-units`):
-the four partitions along the north edge with the L2 port buffers above
-them, the top's logic coloured by unit in the west end beside the two TLB
-macros, and the clock trunk from the southwest corner to one driver under
-each partition. The partition by unit is in `doc/images/vmu_bank_units.png`
-(run R4, `make bank-picture-units`).
+The top `gyor_vmu` after its clock tree (run R6, `make picture-units`
+on its `4_cts.odb`): the four partitions along the north edge with the L2
+port buffers above them, the top's logic coloured by unit in the west end
+beside the two TLB macros, and the clock trunk from the southwest corner
+to one driver under each partition. The partition by unit is in
+`doc/images/vmu_bank_units.png` (run R6, `make bank-picture-units`).
 
 **Status.** The partition `vmu_bank` is signed off: `signoff run
-signoff/vmu_bank.toml --record` gives SIGNOFF PASS on run R4 after its ECO
-and again on run R6, built by `make signoff` from a clean checkout, with
-the same figures (in `runs/signoff.csv`). The top
-`gyor_vmu` (run R5) is not yet signed off; its open items are below and in
-`signoff/pending`. Release 1.0 has not been made.
+signoff/vmu_bank.toml --record` gives SIGNOFF PASS on run R6, built by
+`make signoff` from a clean checkout at commit 31bd7f2 (and before on R4,
+with the same figures). The top `gyor_vmu` is not signed off: R6's top,
+built in the same clean checkout (its ECO at commit 1a9503b), gives
+SIGNOFF FAIL with 22 checks passed, DRC, LVS, routing, equivalence, gate
+simulation, mutants and the partition's level among them; what fails is
+below and in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
 The run records are `runs/first_pass.rst` (R1 to R3) and
-`runs/closure.rst` (R4 on). A figure names the run that made it.
+`runs/closure.rst` (R4 on). A figure names the run that made it. R6 is
+`make NUM_CORES=8 signoff` in a clean checkout: both levels through the
+top's global route at commit 31bd7f2, the top's detailed route, ECO and
+sign-off at commit 1a9503b (changes to the top's ECO only).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, every hit load beat | at most 11 cycles | 11 | bench `+test=workload` |
 | conflict-free throughput | 4000 elements / 1000 cycles | 4000 | bench `+test=workload` |
 | bench runs | all pass | 12 of 12 at each level | `make bench` |
-| coverage, lines / branches | 90% | top 99.3% / 99.0%, partition 98.8% / 98.5% | `make ci` (top), R4 sign-off (partition) |
+| coverage, lines / branches | 90% | top 99.3% / 99.0%, partition 98.8% / 98.5% | `make ci` (top), R6 sign-off (partition) |
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `make bench` |
-| mutants, partition (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | R4 sign-off |
-| core clock, partition | 1176 ps at SS, 5% OCV | setup +15.1 ps, hold +2.6 ps | R4 sign-off |
-| core clock, top | 1176 ps at SS, 5% OCV | -36.6 ps in the flow's final report, open | R5 |
-| static IR drop, partition | 1.0% | 0.72% | R4 sign-off |
-| static IR drop, top | 1.5% | 4.29% in R2; 44.6% on VSS in R5's flow analysis (rails without vias, fixed for the next run), open | R2, R5 |
-| die area, partition | at most 12,700 um2 | 12,254 um2 | R4 sign-off |
-| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R5 floorplan |
+| mutants, partition (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | R6 sign-off |
+| core clock, partition | 1176 ps at SS, 5% OCV | setup +15.1 ps, hold +2.6 ps | R6 sign-off |
+| core clock, top | 1176 ps at SS, 5% OCV | setup -35.1 ps (7 endpoints), hold +7.1 ps, open | R6 sign-off |
+| static IR drop, partition | 1.0% | 0.72% | R6 sign-off |
+| static IR drop, top | 1.5% | not counted by sign-off (port buffers' supply pins open, open); 1.36% VDD, 1.04% VSS on a copy with them connected | R6 sign-off, probe |
+| die area, partition | at most 12,700 um2 | 12,254 um2 | R6 sign-off |
+| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R6 sign-off |
 | utilization, partition | 54%, at most 60% routed | 53.75% at the floorplan, 56.87% routed | R4, `make measure-layout-bank` |
-| utilization, top | 52% | 51.99% at the floorplan, 52.57% placed | R5 |
-| channels between partitions | at most 12 um | 4.07 um | R5 |
-| SLVT share | at most 35% at each level | 16.8% partition | R4 |
-| cells, partition | 40,000 locked | 22,867 synthesized, 26,127 routed | R4 |
-| power, workload at 850 MHz | recorded | partition 27.7 mW | R4 sign-off |
-| DRC, LVS, routing | clean | partition clean | R4 sign-off |
-| flat insertion and skew | 595 ps, 100 ps | 670 ps and 136 ps at SS in R2 and R3, open | `make measure` |
-| flat timing, both levels | no negative slack | open, last measured on R2 and R3 | `make measure` |
-| scan shift through every chain | every chain | partition: 4 chains, 4,535 flops pass | R4 and R6, `make scan-flush-bank` |
+| utilization, top | 52%, at most 58% routed | 51.99% at the floorplan, 53.07% routed | R5 floorplan, R6 `make measure` |
+| channels between partitions | at most 12 um | 4.07 um | R6 `make measure` |
+| SLVT share | at most 35% at each level | 16.8% partition, 1.8% top | R6 `make measure` |
+| cells, partition | 40,000 locked | 22,867 synthesized, 26,123 routed | R6 |
+| power, workload at 850 MHz | recorded | partition 27.7 mW, top with partitions 126.9 mW | R6 sign-off |
+| DRC, LVS, routing | clean | clean at both levels | R6 sign-off |
+| flat insertion and skew | 595 ps, 100 ps | 635.9 ps (open) and 96.2 ps at SS; 428.6 ps and 74.5 ps at FF | R6, `make measure` |
+| flat timing, both levels | no negative slack | func setup -28.3 ps at SS (open); hold +2.6 ps at FF; shift passes | R6, `make measure` |
+| scan shift through every chain | every chain | 24 chains, 22,062 flops pass | R6, `make scan-flush-top` |
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
@@ -116,28 +121,34 @@ unreachable). The plan's section "RTL freeze" gives each.
 Every open item that `signoff` judges has a row in `signoff/pending`; the
 own scripts' misses have rows under keys without a colon.
 
-- The top, run R5: routed with no violation; its final report read
-  setup at -36.6 ps, which its ECO repaired in its own reading. The
-  floorplan left the rails on the partitions' halo edges almost without
-  vias (44.6% of drop on VSS in the flow's analysis), so R5 cannot pass
-  sign-off's drop; the grid is fixed for the next top run. R5's ECO and
-  sign-off had not finished when this state was recorded.
-- Run R6, `make signoff` from a clean checkout: the partition gave
-  SIGNOFF PASS with R4's figures (setup +15.1 ps, hold +2.6 ps, drop
-  0.72%). It also found two faults in the scripts that R4 and R5 hid
-  (clock gates made dont_touch, port buffers upsized in the packed
-  strip), both fixed. The top, rebuilt from its floorplan with the grid
-  fix, routed globally with no overflow at -15.3 ps and was in detailed
-  routing when this state was recorded.
-- The top's sign-off rows (slack, slew, port buffers, crossings, drop,
-  levels, record) are those of run R2 with what R5 and R6 change.
-- Flat insertion and skew were last measured on R2 and R3 (670 ps and
-  136 ps at SS, limits 595 ps and 100 ps). R5's scripted partition tree
-  and the top's gate taps are meant to close them.
+- Top setup (R6 sign-off): -35.1 ps at SS on seven endpoints, from the
+  west input `seq_stride[2]` into `u_request`, and from `u_agu/beat_va`
+  through the micro-TLB compare and the arbiter into clock gate enables
+  in `u_request`, whose clock pins are about 205 ps ahead of the
+  launching flops'. The ECO repaired its three misses on the old wires'
+  extraction and then routed every net again (after DRT-1231 stopped a
+  route that kept the untouched wires), and the new wires lost the
+  repair. Flat over both levels: -28.3 ps.
+- Top slew (R6 sign-off): seven signal pins at 320 to 348 ps, the worst
+  on the test_mode trunk that the ECO now repairs with test_mode free but
+  judged on the old wire; the APB reset synchronizer's clock pins at
+  96.4 ps at TT (limit 60 ps), on a pclk leaf stretched 145 um.
+- Top supply pins (R6): the 2,228 L2 port buffers were made dont_touch
+  before global_connect, which skips such cells, so their supply pins are
+  on no net and sign-off's drop could not be counted. The script is
+  fixed (commit 32313eb) and takes effect from the top's placement, which
+  has not been run since. A probe on a copy with the pins connected read
+  1.36% of drop on VDD against 1.5%.
+- Flat clock insertion 635.9 ps at SS against 595 ps (R6); skew now
+  meets its limit at 96.2 ps.
+- Views: `make views` builds every hand-off view from R6 and passes its
+  checks, but the top's views are those of a run that fails sign-off
+  (its manifest says so); they are not a release.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
-  `make bench-bad`, because sign-off's mutant build flattens the
-  partition; the unit pictures draw clock connections as straight lines;
-  the partition's L2 input budget of 600 ps no longer holds with the
-  top's port buffers (the partition has slack for it, and the top times
-  through the partition's views).
+  `make bench-bad` (14.6 minutes, outside CI), because sign-off's mutant
+  build flattens the partition; the unit pictures draw clock connections
+  as straight lines; the partition's L2 input budget of 600 ps no longer
+  holds with the top's port buffers (the partition has slack for it, and
+  the top times through the partition's views); the ECO's slew repair
+  judges nets whose wires its full reroute will replace.
