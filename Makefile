@@ -193,7 +193,9 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 # ECO
 TOP_ECO = $(TOP) FLOW_VARIANT=eco
 TOP_ECO_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/eco
-INPUTS_top-eco := flow/scripts/eco.tcl flow/gyor_vmu/finish.mk flow/gyor_vmu/test_mode.tcl flow/gyor_vmu/constant_nets.tcl flow/gyor_vmu/eco_route.tcl
+INPUTS_top-eco := flow/scripts/eco.tcl flow/gyor_vmu/finish.mk flow/gyor_vmu/test_mode.tcl \
+  flow/gyor_vmu/constant_nets.tcl flow/gyor_vmu/eco_route.tcl flow/gyor_vmu/eco_timing.tcl \
+  flow/gyor_vmu/pclk_leaves.tcl flow/gyor_vmu/eco_estimate.tcl
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(STAMPS)/top-eco.sha
 	mkdir -p $(TOP_ECO_RESULTS)

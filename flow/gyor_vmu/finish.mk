@@ -9,8 +9,12 @@ export ADDITIONAL_GDS = $(BANK_RESULTS)/6_final.gds
 export ECO_EARLY_CLOCK = u_reset/u_core_sync/q$$_DFF_P_
 # Run R5 was placed while test_mode's buffers still went in ahead of
 # global placement, which removed them. On a database placed since, the
-# script finds its buffers and does nothing. The nets that test_mode's case
-# analysis holds constant are repaired for slew with it free, and the
-# detailed route after the edits starts from no wires.
-export ECO_EXTRA_TCL = $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/constant_nets.tcl \
+# script finds its buffers and does nothing. Setup is repaired by sizing
+# on the global route, and slew on the extraction (eco_timing.tcl); the
+# nets that test_mode's case analysis holds constant are repaired for slew
+# with it free; a pclk register far from its leaf driver gets a buffer of
+# its own; the repairs after these edits start from placement estimates;
+# and the detailed route after the edits starts from no wires.
+export ECO_EXTRA_TCL = $(LEVEL_DIR)/eco_timing.tcl $(LEVEL_DIR)/constant_nets.tcl \
+  $(LEVEL_DIR)/pclk_leaves.tcl $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/eco_estimate.tcl \
   $(LEVEL_DIR)/eco_route.tcl

@@ -1,0 +1,47 @@
+# PARASITICS
+# The ECO reads the routed nets' extraction, and a net that repair touches
+# loses its parasitics; with no estimate behind them, such nets were timed
+# as wires of no length (EST-0027). Run R6's ECO saw its clock-gate enable
+# repaired to +15.3 ps, and the same netlist routed read -28.3 ps; its slew
+# repair judged the nets of its own buffers the same way.
+
+# SETUP REPAIR
+# Setup is repaired first, before any edit, on the global route that the
+# ECO has just loaded, which read R6's worst setup path at -30.8 ps
+# against -27.4 ps on the extraction; after an edit that estimate is
+# refused (EST-0005). On these parasitics, moves that insert or remove
+# buffers took that path to -121.5 ps in 70 moves, while threshold
+# voltage swaps, sizing and pin swaps took it to -22.3 ps, which a fresh
+# estimate confirmed, and the clock-gate enables to +26.8 ps. So setup is
+# repaired by swaps and sizing only, with a 25 ps margin: sign-off read
+# R6's routed top 6.8 ps worse than the flow's extraction, which reads
+# 3.5 ps better than this estimate, and detailed routing moves paths by
+# about 10 ps. Pins keep their nets, so that the extraction still fits
+# every net afterwards. The clock buffers keep their cells.
+estimate_parasitics -global_routing
+set clock_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend clock_drivers $inst
+    }
+  }
+}
+repair_timing -setup -setup_margin 25 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 0
+}
+
+# SLEW REPAIR
+# On the extraction again, with a placement estimate behind it for the
+# nets that repair makes. On R6's routed database, placement estimates put
+# 59 pins over 272 ps where the extraction put 537.
+estimate_parasitics -placement
+read_spef $::env(ECO_SOURCE)/6_final.spef
+repair_design -slew_margin 15 -cap_margin 10

@@ -1,0 +1,63 @@
+# PCLK LEAVES
+# The tree builder gives pclk's 48 registers, spread over a 124 um strip,
+# leaves of up to 62 um. In run R6 one leaf driver at x = 182 um also
+# clocked the APB reset synchronizer's two flops at x = 58 um, 126 um away,
+# and sign-off read 96.4 ps of clock slew at typical on them (limit 60).
+# A pclk register more than 60 um from its leaf driver moves to a buffer
+# of its own at the centre of those registers, fed from the driver's
+# input, as the SRAM clocks are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set pclk_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [string match *pclk* [$net getName]] } {
+    lappend pclk_nets $net
+  }
+}
+foreach net $pclk_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { abs($x - $driver_x) + abs($y - $driver_y) > 60 * $dbu } {
+      lappend far $iterm
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "[$driver getName]_far"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  $buffer setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  set far_net [odb::dbNet_create $block ${name}_out]
+  $far_net setSigType CLOCK
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  utl::info FLW 998 "[llength $far] pclk registers of [$net getName] on $name"
+}
+global_connect
