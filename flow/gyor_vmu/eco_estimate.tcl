@@ -8,8 +8,14 @@ proc repair_design { args } {
   estimate_parasitics -placement
   eco_repair_design {*}$args
 }
+# Setup repair removes no buffer: in run R7's first ECO it took out a hold
+# buffer on seq_elem[195] for a setup path on these estimates, and that
+# input then missed hold by 13.3 ps after routing.
 rename repair_timing eco_repair_timing
 proc repair_timing { args } {
   estimate_parasitics -placement
+  if { [lsearch -exact $args -setup] >= 0 } {
+    lappend args -skip_buffer_removal
+  }
   eco_repair_timing {*}$args
 }

@@ -45,3 +45,11 @@ foreach inst $clock_drivers {
 estimate_parasitics -placement
 read_spef $::env(ECO_SOURCE)/6_final.spef
 repair_design -slew_margin 15 -cap_margin 10
+
+# HOLD REPAIR
+# On the same parasitics, before the edits. Run R7's first ECO repaired
+# hold only after them, on placement estimates, which put 18 endpoints
+# under its 5 ps margin; the routed result then missed hold on 246
+# endpoints, to -13.3 ps (input seq_elem[195] into u_request/second[195],
+# and u_bank0's L2 response pins).
+repair_timing -hold -hold_margin 5
