@@ -10,16 +10,19 @@ floorplan.
 
 Every figure below names the run that produced it. R6 is ``make signoff``
 from a clean checkout, with an empty ``build/`` folder; its record is in
-"Closure: runs R4 to R6". Runs R1 to R3 are described in "First full
+"Closure: R4 and later". Runs R1 to R3 are described in "First full
 pass: R1 to R3", and appear here only where R6 has no figure of its own.
 
 The block is not yet signed off. The partition's sign-off run reads
-SIGNOFF PASS (R6, recorded). The top's reads SIGNOFF FAIL (R6, recorded):
-setup misses by 35.1 ps at SS on seven endpoints, seven signal pins and two
-clock pins are over their slew limits, and the supply pins of the L2 port
-buffers are on no net, which stops the drop analysis. The open items that
-matter to the chip are listed at the end. These views are therefore the
-views of a run that is not signed off, and a later run will replace them.
+SIGNOFF PASS (R6, recorded). The top's run R6 read SIGNOFF FAIL
+(recorded): setup missed by 35.1 ps at SS on seven endpoints, seven signal
+pins and two clock pins were over their slew limits, and the supply pins
+of the L2 port buffers were on no net. Run R7 rebuilt the top from
+placement with those fixed: its sign-off (recorded) meets setup, hold,
+drop and clock slew, and three signal pins stay over the slew limit. The
+open items that matter to the chip are listed at the end. The views and
+figures below are R6's, from a run that is not signed off, and a later
+run will replace them.
 
 Views
 -----
@@ -374,14 +377,13 @@ What the chip must provide
 Open items
 ----------
 
-* The top's sign-off (R6) misses setup by 35.1 ps at SS on seven
-  endpoints: a west input (``seq_stride[2]``) into the request unit, and
-  the micro-TLB compare into clock gate enables in ``u_request``. Flat
-  over both levels, functional setup misses by 28.3 ps at SS; hold and
-  shift pass.
-* Flat clock insertion is 635.9 ps at SS against 595 ps (R6).
-* Seven signal pins are up to 348 ps at SS against 320 ps, and the APB
-  reset synchronizer's clock pins 96.4 ps at TT against 60 ps (R6).
-* The L2 port buffers' supply pins are on no net in R6's database. The
-  script is fixed; the next top run from placement carries the fix.
+* The top's sign-off (R7) meets setup (+7.4 ps at SS) and hold (+7.2 ps
+  at FF), the drop (1.36% on VDD, 1.04% on VSS) and the clock slew; three
+  crossbar signal pins are still up to 334.5 ps at SS against 320 ps.
+  Flat over both levels, functional setup is +7.4 ps at SS and hold
+  +2.6 ps at FF (R7, ``make measure``).
+* Flat clock insertion is 637.0 ps at SS against 595 ps (R7).
+* The figures in these notes and the views are R6's; R7 rebuilt the top
+  from placement with the L2 port buffers' supply pins connected and a
+  new ECO, and ``make views`` has not been run on it.
 * The partition's L2 input budget does not match the top's, as above.

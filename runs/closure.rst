@@ -419,3 +419,186 @@ shift cycles. The port buffers' supply fix is committed in
 ``flow/gyor_vmu/port_buffers.tcl``; no top has been placed with it, and
 the remaining setup, slew and clock slew misses need a run from
 placement. Each is listed in ``signoff/pending``.
+
+R7: the top again from placement, and the ECO's parasitics
+----------------------------------------------------------
+
+R7 is the top of R6's clean checkout built again from global placement
+(``make NUM_CORES=8 top-final``, then ``top-eco-gds``), with the port
+buffers made dont_touch only after ``global_connect`` (commit 32313eb).
+The partition and its views are R6's. Every stage up to the final
+report repeated R6's within the report's precision: placed -78.3 ps at
+SS (TNS -1,258 ps), the same tree (40 delay buffers at the taps, 58 at
+the gates, gates balanced to 562.5 to 579.6 ps), no overflow after global
+routing (10.4% use), detailed routing clean after 1 h 18 min, and the
+final report -28.3 ps (TNS -79.2 ps), again on the micro-TLB compare into
+``u_request``'s clock gate enables.
+
+Why R6's ECO gained nothing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We reran the first part of R6's ECO on copies of R6's routed database
+(run R6's base ``6_final.odb`` and its extraction; scratch runs, not
+kept). The ECO read the extraction and repaired on it, but the flow never
+estimated parasitics in that session, so every net that repair touched
+lost its extracted parasitics and was timed with the wire-load model,
+that is, as a wire of no length (EST-0027, four times in R6's log). The
+gate enable read +15.3 ps after 61 resizes; the same cells, routed, read
+-28.3 ps. Its slew repair judged its own buffers' nets the same way.
+
+The three views of the same routed database:
+
+======================= ============ =========== ===========================
+view                    worst setup  TNS         pins over 272 / 240 ps slew
+======================= ============ =========== ===========================
+extraction (SPEF)       -27.4 ps     -76.0 ps    537 / 2,059
+incremental global      -30.8 ps     -70.2 ps    --
+route
+placement estimate      -19.0 ps     -50.4 ps    59 / 277
+======================= ============ =========== ===========================
+
+What each repair did on them:
+
+- Setup repair with every move on the global route (25 to 30 ps margin)
+  took the worst path from -30.8 ps to -121.5 ps within 70 moves; we
+  stopped it.
+- Setup repair by threshold voltage swaps, sizing and pin swaps only
+  (25 ps margin) took it to -22.3 ps, and a fresh estimate of every net
+  read the same -22.3 ps; the clock gate enables reached +26.8 ps and
+  ``u_request/token_now`` +26.3 ps. The last miss, ``l2_req_valid[3]``, is
+  the path that the ECO's earlier reset clock is for.
+- After any edit of the netlist, the global route estimate is refused
+  (EST-0005). Ending and restarting the incremental route ahead of the
+  estimate let a later setup repair find no miss at all, and an estimate
+  made after the incremental route had ended read +123.7 ps of setup and
+  -35.9 ps of hold; we used neither.
+- ``repair_design`` on the global route stopped on a net whose tree it
+  could not build (RSZ-0074); on the extraction with placement estimates
+  behind it, it found the same 64 nets as on the extraction alone, and a
+  setup repair with every move after it stopped with GRT-0703.
+
+The top's ECO now runs, ahead of the partition's generic steps
+(``flow/gyor_vmu/eco_timing.tcl`` and ``eco_estimate.tcl``): setup repair
+by swaps and sizing, without pin swaps, with a 25 ps margin, on the
+global route, before any edit; then, on the extraction with placement
+estimates behind it, slew repair and hold repair (5 ps margin); then the
+edits (the constant nets, the pclk leaves, the earlier reset clock); and
+every repair after those from a placement estimate, with no buffer
+removal in setup repair. The tree builder had given pclk's 48 registers
+leaves of up to 62 um, and one reached the APB reset synchronizer
+126 um from its driver: a pclk register more than 60 um from its leaf
+driver now gets a buffer of its own beside it, fed from the driver's
+input (``flow/gyor_vmu/pclk_leaves.tcl``).
+
+ECO, first attempt
+~~~~~~~~~~~~~~~~~~
+
+Commit 92fcf63, hold repaired only after the edits: 186 cells resized on
+the global route (114 threshold voltage swaps), 58 slew buffers in 56
+nets on the extraction, 7 in the constant nets, the pclk buffer for the
+two synchronizer flops, 1 more slew buffer, 4 setup buffers and 59
+resizes on placement estimates (two buffers removed), 18 hold buffers;
+765 nets changed, every wire destroyed and routed again, clean. Final
+report: setup -10.7 ps at SS (TNS -23.7 ps, 3 endpoints), 3 slew pins
+(worst 335.8 ps), and 246 hold misses down to -13.3 ps. ``signoff run``
+(not recorded):
+
+=========== ======== ===================================================
+check       result   what
+=========== ======== ===================================================
+grid        pass     every supply pin on its net; row removed
+ir          pass     1.36% on VDD, 1.04% on VSS (limit 1.5%); row removed
+clocks      pass     the synchronizer's own buffer; row removed
+slack       open     setup -10.7 ps at SS, 3 of 9,506 endpoints, on
+                     ``u_agu/beat_va[104]`` into the clock gate enable;
+                     hold -0.08 ps at FF on ``seq_elem[195]``
+electrical  open     slew 3 pins at SS, worst 335.8 ps on a crossbar net
+=========== ======== ===================================================
+
+The hold miss came from the ECO: its setup repair on placement
+estimates had removed a hold buffer on ``seq_elem[195]``, and its hold
+repair on those estimates had seen 18 endpoints under 5 ps where the
+extraction saw 431.
+
+ECO, second attempt
+~~~~~~~~~~~~~~~~~~~
+
+Commit 4911551: hold repaired on the extraction before the edits, and no
+buffer removal in the later setup repair. The same 186 resizes and 58
+slew buffers, then 417 hold buffers (431 endpoints under 5 ps, the worst
+-7.4 ps on ``u_l2tlb/refill_ppn[4]``), the constant nets' 7 buffers, the
+pclk buffer, the earlier reset clock, 10 setup buffers and 129 resizes on
+placement estimates, 17 more hold buffers; 2,029 nets changed, every
+wire destroyed and routed again, clean. Final report: setup +7.4 ps at
+SS, 4 hold misses to -3.3 ps on the flow's fast corner, 3 slew pins
+(worst 334.5 ps).
+
+Top sign-off, R7
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gyor_vmu.toml -j 8 --record`` on the second ECO's
+database, with the locked limits compared and the pending rows of the
+closed items removed: SIGNOFF OPEN, 28 checks passed, electrical
+open. Its row is in ``runs/signoff.csv``.
+A run of the same database before the rows were removed (not recorded)
+read the same figures and failed only on those rows and on ``record``
+(its figures differed from R6's row).
+
+=========== ======== ===================================================
+check       result   what
+=========== ======== ===================================================
+slack       pass     setup +7.4 ps at SS, hold +7.2 ps at FF, both modes
+grid        pass     every supply pin on its net
+ir          pass     1.36% on VDD, 1.04% on VSS (limit 1.5%); 126.9 mW
+clocks      pass     16 items, the clock-pin slew at TT (60 ps) among them
+electrical  open     slew: 3 pins at SS in both modes,
+                     ``u_crossbar/u_slice1/_343_/B2`` 334.5 ps,
+                     ``u_crossbar/place6595/A`` 328.9 ps,
+                     ``place7434/A`` 321.7 ps (limit 320 ps)
+others      pass     drc, lvs, routing, equiv, rtl, gatesim, mutants,
+                     bench, coverage, crossings, sdc, levels and the rest
+=========== ======== ===================================================
+
+The three slew pins are crossbar nets that the ECO's slew repair left
+under its 272 ps aim on the extraction of the wires it then destroyed;
+routed again, they came back longer. They are the same three pins in
+both ECO attempts.
+
+``make measure`` on R7's sign-off netlists and parasitics:
+
+================== ============== ============== ==========
+figure             R6             R7             limit
+================== ============== ============== ==========
+insertion, SS      635.9 ps       637.0 ps       595 ps
+insertion, FF      428.6 ps       429.5 ps       595 ps
+skew, SS           96.2 ps        97.9 ps        100 ps
+skew, FF           74.5 ps        76.0 ps        100 ps
+func setup, SS     -28.3 ps       +7.4 ps        0
+func hold, FF      +2.6 ps        +2.6 ps        0
+shift              pass           pass           --
+top utilization    53.07%         53.08%         58%
+SLVT share, top    1.8%           2.3%           35%
+channels           4.07 um        4.07 um        12 um
+================== ============== ============== ==========
+
+``make scan-flush-top`` passed on R7: 24 chains, 22,062 flops, 1,198 shift
+cycles.
+
+What stays open at the top, with the attempts behind it:
+
+- Slew, 3 pins (limit 320 ps): R6's ECO repaired on the extraction with
+  its own buffers' nets timed as wires of no length, and left 7 pins up
+  to 348 ps; R7's first ECO, with placement estimates behind the
+  extraction, left 3 up to 335.8 ps; the second, with hold repaired
+  first, the same 3 up to 334.5 ps. The cause is the full reroute after
+  the repair. The next attempt is a slew repair on the ECO's own routed
+  extraction that routes again only the nets it changes, with the
+  neighbours of a pin that has no access point (DRT-1231) routed again
+  with them.
+- Flat insertion, 637.0 ps against 595 ps: 670 ps on R2 and R3 with the
+  stock partition tree; 635.9 ps on R6 after the partition's designed
+  tree (R4) and the top's split of gate and register taps (R5); 637.0 ps
+  on R7, whose tree is R6's. The root sits at the southwest corner, as
+  the requirements place it, and every branch is delayed to the far
+  partition; the trunk's wire and buffers ahead of the H-tree are the
+  part left to shorten.

@@ -47,11 +47,18 @@ R6   gyor_vmu route     -15.3 ps   -35.5 ps   repaired  0        --    not kept
 R6   gyor_vmu final     -27.4 ps   -77.0 ps   repaired  0        0     not kept
 R6   gyor_vmu ECO       -28.3 ps   -83.5 ps   repaired  0        0     not kept
 R6   gyor_vmu sign-off  -35.1 ps   -174.7 ps  +7.1 ps   --       clean 4,232.1
+R7   gyor_vmu placement -78.3 ps   -1258.4 ps +9.9 ps   --       --    not kept
+R7   gyor_vmu route     -15.3 ps   -35.5 ps   repaired  0        --    not kept
+R7   gyor_vmu final     -28.3 ps   -79.2 ps   repaired  0        0     not kept
+R7   gyor_vmu ECO 1     -10.7 ps   -23.7 ps   -13.3 ps  0        0     not kept
+R7   gyor_vmu ECO 2     +7.4 ps    0          -3.3 ps   0        0     not kept
+R7   gyor_vmu sign-off  +7.4 ps    0          +7.2 ps   --       clean 4,245.8
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
 The records of P1 to P8 are in ``placement.rst``, those of R1 to R3 in
 ``first_pass.rst`` and those from R4 on in ``closure.rst``. R6 is
-``make signoff`` from a clean checkout. R4's sign-off
+``make signoff`` from a clean checkout; R7 is its top again from global
+placement, with two ECO attempts; the second went through sign-off. R4's sign-off
 row is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

@@ -22,11 +22,14 @@ to one driver under each partition. The partition by unit is in
 **Status.** The partition `vmu_bank` is signed off: `signoff run
 signoff/vmu_bank.toml --record` gives SIGNOFF PASS on run R6, built by
 `make signoff` from a clean checkout at commit 31bd7f2 (and before on R4,
-with the same figures). The top `gyor_vmu` is not signed off: R6's top,
-built in the same clean checkout (its ECO at commit 1a9503b), gives
-SIGNOFF FAIL with 22 checks passed, DRC, LVS, routing, equivalence, gate
-simulation, mutants and the partition's level among them; what fails is
-below and in `signoff/pending`. Release 1.0 has not been made.
+with the same figures). The top `gyor_vmu` is not signed off. Run R7
+rebuilt it in the same clean checkout from placement, with its ECO at
+commit 4911551, and `signoff run signoff/gyor_vmu.toml --record` gives
+SIGNOFF OPEN with 28 checks passed: setup, hold, drop, grid and clock
+slew now pass, and what stays open is three signal pins over the slew
+limit (worst 334.5 ps against 320 ps), listed in `signoff/pending`, and
+the own script's flat clock insertion (637.0 ps against 595 ps). Release 1.0 has
+not been made.
 
 ## Targets and results
 
@@ -34,7 +37,9 @@ The run records are `runs/first_pass.rst` (R1 to R3) and
 `runs/closure.rst` (R4 on). A figure names the run that made it. R6 is
 `make NUM_CORES=8 signoff` in a clean checkout: both levels through the
 top's global route at commit 31bd7f2, the top's detailed route, ECO and
-sign-off at commit 1a9503b (changes to the top's ECO only).
+sign-off at commit 1a9503b (changes to the top's ECO only). R7 is the top
+again in that checkout from global placement (commit a25f03d), its ECO
+at commit 4911551 (changes to the top's ECO only).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,21 +50,22 @@ sign-off at commit 1a9503b (changes to the top's ECO only).
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `make bench` |
 | mutants, partition (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | R6 sign-off |
 | core clock, partition | 1176 ps at SS, 5% OCV | setup +15.1 ps, hold +2.6 ps | R6 sign-off |
-| core clock, top | 1176 ps at SS, 5% OCV | setup -35.1 ps (7 endpoints), hold +7.1 ps, open | R6 sign-off |
+| core clock, top | 1176 ps at SS, 5% OCV | setup +7.4 ps, hold +7.2 ps | R7 sign-off |
 | static IR drop, partition | 1.0% | 0.72% | R6 sign-off |
-| static IR drop, top | 1.5% | not counted by sign-off (port buffers' supply pins open, open); 1.36% VDD, 1.04% VSS on a copy with them connected | R6 sign-off, probe |
+| static IR drop, top | 1.5% | 1.36% VDD, 1.04% VSS | R7 sign-off |
 | die area, partition | at most 12,700 um2 | 12,254 um2 | R6 sign-off |
-| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R6 sign-off |
+| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R7 sign-off |
 | utilization, partition | 54%, at most 60% routed | 53.75% at the floorplan, 56.87% routed | R4, `make measure-layout-bank` |
-| utilization, top | 52%, at most 58% routed | 51.99% at the floorplan, 53.07% routed | R5 floorplan, R6 `make measure` |
-| channels between partitions | at most 12 um | 4.07 um | R6 `make measure` |
-| SLVT share | at most 35% at each level | 16.8% partition, 1.8% top | R6 `make measure` |
+| utilization, top | 52%, at most 58% routed | 51.99% at the floorplan, 53.08% routed | R5 floorplan, R7 `make measure` |
+| channels between partitions | at most 12 um | 4.07 um | R7 `make measure` |
+| SLVT share | at most 35% at each level | 16.8% partition, 2.3% top | R7 `make measure` |
 | cells, partition | 40,000 locked | 22,867 synthesized, 26,123 routed | R6 |
-| power, workload at 850 MHz | recorded | partition 27.7 mW, top with partitions 126.9 mW | R6 sign-off |
-| DRC, LVS, routing | clean | clean at both levels | R6 sign-off |
-| flat insertion and skew | 595 ps, 100 ps | 635.9 ps (open) and 96.2 ps at SS; 428.6 ps and 74.5 ps at FF | R6, `make measure` |
-| flat timing, both levels | no negative slack | func setup -28.3 ps at SS (open); hold +2.6 ps at FF; shift passes | R6, `make measure` |
-| scan shift through every chain | every chain | 24 chains, 22,062 flops pass | R6, `make scan-flush-top` |
+| power, workload at 850 MHz | recorded | partition 27.7 mW, top with partitions 126.9 mW | R6 sign-off (partition), R7 sign-off (top) |
+| DRC, LVS, routing | clean | clean at both levels | R6 sign-off (partition), R7 sign-off (top) |
+| slew, top | 320 ps at SS | 3 pins over, worst 334.5 ps (open) | R7 sign-off |
+| flat insertion and skew | 595 ps, 100 ps | 637.0 ps (open) and 97.9 ps at SS; 429.5 ps and 76.0 ps at FF | R7, `make measure` |
+| flat timing, both levels | no negative slack | func setup +7.4 ps at SS, hold +2.6 ps at FF; shift passes | R7, `make measure` |
+| scan shift through every chain | every chain | 24 chains, 22,062 flops pass | R7, `make scan-flush-top` |
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
@@ -121,29 +127,18 @@ unreachable). The plan's section "RTL freeze" gives each.
 Every open item that `signoff` judges has a row in `signoff/pending`; the
 own scripts' misses have rows under keys without a colon.
 
-- Top setup (R6 sign-off): -35.1 ps at SS on seven endpoints, from the
-  west input `seq_stride[2]` into `u_request`, and from `u_agu/beat_va`
-  through the micro-TLB compare and the arbiter into clock gate enables
-  in `u_request`, whose clock pins are about 205 ps ahead of the
-  launching flops'. The ECO repaired its three misses on the old wires'
-  extraction and then routed every net again (after DRT-1231 stopped a
-  route that kept the untouched wires), and the new wires lost the
-  repair. Flat over both levels: -28.3 ps.
-- Top slew (R6 sign-off): seven signal pins at 320 to 348 ps, the worst
-  on the test_mode trunk that the ECO now repairs with test_mode free but
-  judged on the old wire; the APB reset synchronizer's clock pins at
-  96.4 ps at TT (limit 60 ps), on a pclk leaf stretched 145 um.
-- Top supply pins (R6): the 2,228 L2 port buffers were made dont_touch
-  before global_connect, which skips such cells, so their supply pins are
-  on no net and sign-off's drop could not be counted. The script is
-  fixed (commit 32313eb) and takes effect from the top's placement, which
-  has not been run since. A probe on a copy with the pins connected read
-  1.36% of drop on VDD against 1.5%.
-- Flat clock insertion 635.9 ps at SS against 595 ps (R6); skew now
-  meets its limit at 96.2 ps.
-- Views: `make views` builds every hand-off view from R6 and passes its
-  checks, but the top's views are those of a run that fails sign-off
-  (its manifest says so); they are not a release.
+- Top slew (R7 sign-off): three signal pins at SS, in both modes, over
+  320 ps: `u_crossbar/u_slice1/_343_/B2` at 334.5 ps,
+  `u_crossbar/place6595/A` at 328.9 ps and `place7434/A` at 321.7 ps. The
+  ECO repairs slew on the extraction of the routed wires and then
+  destroys every wire and routes again (DRT-1231 had stopped a route that
+  kept them), and these three nets came back longer than the wires it
+  judged. R6 had seven such pins, worst 348 ps.
+- Flat clock insertion 637.0 ps at SS against 595 ps (R7); skew meets its
+  limit at 97.9 ps.
+- Views: `make views` builds every hand-off view and passed its checks
+  on R6; it has not been run on R7's top. Neither run is signed off, and
+  the manifest records the top's verdict; they are not a release.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
   `make bench-bad` (14.6 minutes, outside CI), because sign-off's mutant
@@ -151,4 +146,7 @@ own scripts' misses have rows under keys without a colon.
   as straight lines; the partition's L2 input budget of 600 ps no longer
   holds with the top's port buffers (the partition has slack for it, and
   the top times through the partition's views); the ECO's slew repair
-  judges nets whose wires its full reroute will replace.
+  judges nets whose wires its full reroute will replace; the top's ECO
+  repairs setup on global route parasitics and the rest on the extraction
+  and placement estimates, since the global route estimate is refused
+  after any edit (EST-0005).
