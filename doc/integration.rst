@@ -20,9 +20,10 @@ pins and two clock pins were over their slew limits, and the supply pins
 of the L2 port buffers were on no net. Run R7 rebuilt the top from
 placement with those fixed: its sign-off (recorded) meets setup, hold,
 drop and clock slew, and three signal pins stay over the slew limit. The
-open items that matter to the chip are listed at the end. The views and
-figures below are R6's, from a run that is not signed off, and a later
-run will replace them.
+open items that matter to the chip are listed at the end. The partition's
+views are R6's, the top's R7's (``make views`` in the clean build, every
+check of it passing, the manifest recording the top's verdict OPEN); the
+figures below are R6's unless marked, and a later run will replace them.
 
 Views
 -----
@@ -36,20 +37,20 @@ scratch on each run and is not committed.
 view             level      corners and modes      file in ``build/views/``               run
 ================ ========== ====================== ====================================== ========
 GDS              partition  --                     ``vmu_bank/vmu_bank.gds``              R6
-GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R6
+GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R7
 LEF abstract     partition  --                     ``vmu_bank/vmu_bank.lef``              R6
 Liberty          partition  SS, TT, FF             ``vmu_bank/vmu_bank_slow.lib``,        R6
                                                    ``_typical.lib``, ``_fast.lib``
 netlist          partition  --                     ``vmu_bank/vmu_bank.v``                R6
-netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R6
+netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R7
 SPEF             partition  SS, TT, FF             ``vmu_bank/vmu_bank_SS.spef``,         R6
                                                    ``_TT.spef``, ``_FF.spef``
-SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R6
+SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R7
                                                    ``_TT.spef``, ``_FF.spef``
-SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R6
+SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R6/R7
                                                    ``_shift.sdc``
-scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R6
-sign-off report  each       --                     ``<level>/<level>_signoff.json``       R6
+scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R6/R7
+sign-off report  each       --                     ``<level>/<level>_signoff.json``       R6/R7
 platform setup   --         --                     ``setup_platform.sh``                  --
 ================ ========== ====================== ====================================== ========
 
@@ -383,7 +384,7 @@ Open items
   Flat over both levels, functional setup is +7.4 ps at SS and hold
   +2.6 ps at FF (R7, ``make measure``).
 * Flat clock insertion is 637.0 ps at SS against 595 ps (R7).
-* The figures in these notes and the views are R6's; R7 rebuilt the top
+* The figures in these notes are R6's unless marked; R7 rebuilt the top
   from placement with the L2 port buffers' supply pins connected and a
-  new ECO, and ``make views`` has not been run on it.
+  new ECO, and its views come from R7.
 * The partition's L2 input budget does not match the top's, as above.

@@ -136,9 +136,9 @@ own scripts' misses have rows under keys without a colon.
   judged. R6 had seven such pins, worst 348 ps.
 - Flat clock insertion 637.0 ps at SS against 595 ps (R7); skew meets its
   limit at 97.9 ps.
-- Views: `make views` builds every hand-off view and passed its checks
-  on R6; it has not been run on R7's top. Neither run is signed off, and
-  the manifest records the top's verdict; they are not a release.
+- Views: `make views` builds every hand-off view (the top's from R7) and
+  passes its checks, but the top is not signed off and the manifest
+  records its verdict OPEN; they are not a release.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
   `make bench-bad` (14.6 minutes, outside CI), because sign-off's mutant
