@@ -9,6 +9,11 @@ found by query, so a change of RTL moves the numbers and not the method.
 The partition's figures are from run R4. The top's synthesis and floorplan
 figures are from run R6, and its placement, clock tree and global routing
 figures from run R7 (see Runs), unless a row or sentence says otherwise.
+The release run R9 built both levels again from an empty folder (record
+"Release 1.0"). Its top equals R6's netlist, R7's placement, tree and
+routing and R8's patch, so the top's figures here are R9's too. Its
+partition equals R6's; the partition's R4 figures below were not read
+again on R6 or R9.
 
 Utilization is counted as the flow's CORE_UTILIZATION and signoff count it:
 standard cells with taps, plus macros, over the core area. At the top the

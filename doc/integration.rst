@@ -15,15 +15,18 @@ footprint. Their records are in "Closure: R4 and later". Runs R1 to R3
 are described in "First full pass: R1 to R3", and appear here only where
 no later run has a figure of its own.
 
-Both levels are signed off. The partition's sign-off run reads SIGNOFF
-PASS (R6, recorded), and so does the top's (R8, recorded, 29 checks). The
-project's own scripts pass on R8 too: flat timing over both levels, clock
-insertion and skew, layout figures and the scan shift. The partition's
-views are R6's and the top's R8's (``make views`` in the clean build,
-every check passing, both verdicts PASS in the manifest). These views are
-not yet a release: release 1.0 waits for a build from an empty
-``build/`` folder. The partition's figures below are R6's and the top's
-R8's unless marked.
+This is release 1.0. Its run, R9, is ``make signoff`` of commit bffa534
+from an empty ``build/`` folder (record "Release 1.0"). It built both
+levels again, and every database equals R6's (partition) and R8's (top):
+netlists, DEF, Liberty and LEF by md5, SPEF but for its date line, GDS by
+layout comparison. Both sign-off runs read SIGNOFF PASS (29 checks at the
+partition, 30 at the top) and again with ``--release``; the project's own
+scripts pass: flat timing over both levels, clock insertion and skew,
+layout figures and the scan shift. The views handed off are R9's
+(``make views`` in the release build, every check passing, both
+verdicts PASS in the manifest). Since R9 repeats them, the figures below
+keep the run that first made them: the partition's are R6's and the
+top's R8's unless marked.
 
 Views
 -----
@@ -36,21 +39,21 @@ scratch on each run and is not committed.
 ================ ========== ====================== ====================================== ========
 view             level      corners and modes      file in ``build/views/``               run
 ================ ========== ====================== ====================================== ========
-GDS              partition  --                     ``vmu_bank/vmu_bank.gds``              R6
-GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R8
-LEF abstract     partition  --                     ``vmu_bank/vmu_bank.lef``              R6
-Liberty          partition  SS, TT, FF             ``vmu_bank/vmu_bank_slow.lib``,        R6
+GDS              partition  --                     ``vmu_bank/vmu_bank.gds``              R9
+GDS              top        --                     ``gyor_vmu/gyor_vmu.gds``              R9
+LEF abstract     partition  --                     ``vmu_bank/vmu_bank.lef``              R9
+Liberty          partition  SS, TT, FF             ``vmu_bank/vmu_bank_slow.lib``,        R9
                                                    ``_typical.lib``, ``_fast.lib``
-netlist          partition  --                     ``vmu_bank/vmu_bank.v``                R6
-netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R8
-SPEF             partition  SS, TT, FF             ``vmu_bank/vmu_bank_SS.spef``,         R6
+netlist          partition  --                     ``vmu_bank/vmu_bank.v``                R9
+netlist          top        --                     ``gyor_vmu/gyor_vmu.v``                R9
+SPEF             partition  SS, TT, FF             ``vmu_bank/vmu_bank_SS.spef``,         R9
                                                    ``_TT.spef``, ``_FF.spef``
-SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R8
+SPEF             top        SS, TT, FF             ``gyor_vmu/gyor_vmu_SS.spef``,         R9
                                                    ``_TT.spef``, ``_FF.spef``
-SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R6/R8
+SDC              each       func, shift            ``<level>/<level>_func.sdc``,          R9
                                                    ``_shift.sdc``
-scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R6/R8
-sign-off report  each       --                     ``<level>/<level>_signoff.json``       R6/R8
+scan chains      each       --                     ``<level>/<level>_scan_chains.txt``    R9
+sign-off report  each       --                     ``<level>/<level>_signoff.json``       R9
 platform setup   --         --                     ``setup_platform.sh``                  --
 ================ ========== ====================== ====================================== ========
 
@@ -129,7 +132,12 @@ The GDS check reads each file with KLayout's Python module
 labels in the top's, none matching. The same run found every signed
 source equal to the digest in its level's sign-off report, both
 netlists equal to the ones sign-off extracted, and no text view naming a
-256x128 macro. Its manifest records both verdicts PASS. Every source is a make variable
+256x128 macro. Its manifest records both verdicts PASS. The release run
+R9 (``make views`` in the release build) gave the same counts and results
+for every check; 13 of its 23 files have the SHA-256 of R6's and R8's,
+and the other ten differ only in dates and folder names (the six SPEF
+files' date line, the two GDS files' write date, with equal layouts by
+``strmcmp -p``, and the two sign-off reports). Every source is a make variable
 (``VIEWS_BANK_GDS``, ``VIEWS_TOP_SPEF_DIR``, ``VIEWS_SIGNOFF`` and so on
 in ``mk/views.mk``), so a release build can point them elsewhere.
 
@@ -374,9 +382,8 @@ What the chip must provide
 Open items
 ----------
 
-* Release 1.0 waits for ``make signoff`` from an empty ``build/`` folder.
-  Its figures will replace these.
-* The margins are thin on R8: flat insertion 2.4 ps, the worst signal
+* ``signoff/pending`` is empty for release 1.0.
+* The margins are thin on R8, and R9 repeats them: flat insertion 2.4 ps, the worst signal
   slew 1.3 ps (318.7 ps at SS against 320 ps), the clock slew at TT
   0.6 ps, setup 7.4 ps and hold 7.2 ps at the top. None of them leaves
   room for the typical-only SRAM views beyond their 10% derate.

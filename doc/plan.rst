@@ -413,7 +413,8 @@ extraction and sign-off's and for the typical-only SRAM views.
 
 Run R8 reads 592.6 ps at the latest flop and 96.1 ps of skew at SS, flat
 over both levels on sign-off's netlists and extraction, so 2.4 ps of that
-25 ps margin is left. It needed the shared trunk and H-tree buffers in
+25 ps margin is left. The release run R9, built from an empty folder,
+reads the same. It needed the shared trunk and H-tree buffers in
 SLVT (the top's patch), and its trunk is at the default width (below).
 
 * The top's tree is placed by its own script: a buffer at the pin, a

@@ -781,3 +781,7 @@ among them). These runs read the build folder of R6's clean checkout, in
 which R7 and R8 rebuilt the top's stages whose inputs had changed; they
 are not the release, which is ``make signoff`` from an empty ``build/``
 folder.
+
+The release build followed as run R9, in the record "Release 1.0": it
+built both levels from an empty ``build/`` folder and repeated R6's
+partition and R8's top file for file.

@@ -57,15 +57,20 @@ R8   gyor_vmu patch 1   +7.5 ps    0          -0.5 ps   0        0     not kept
 R8   gyor_vmu sign-off  +7.5 ps    0          +7.2 ps   --       fail  4,246.0
 R8   gyor_vmu patch 2   +7.4 ps    0          -0.5 ps   --       --    not kept
 R8   gyor_vmu sign-off  +7.4 ps    0          +7.2 ps   --       clean 4,245.8
+R9   vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
+R9   gyor_vmu sign-off  +7.4 ps    0          +7.2 ps   --       clean 4,245.8
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
-The records are "Placement runs P1 to P8", "First full pass: R1 to R3"
-and "Closure: R4 and later". R6 is
+The records are "Placement runs P1 to P8", "First full pass: R1 to R3",
+"Closure: R4 and later" and "Release 1.0". R6 is
 ``make signoff`` from a clean checkout; R7 is its top again from global
 placement, with two ECO attempts; the second went through sign-off. R8
 is R7's ECO database with a patch stage: the first attempt resized
 drivers and routed their nets again and failed sign-off, and the second
-swaps cells of the same footprint and changes no wire. R4's sign-off row
+swaps cells of the same footprint and changes no wire. R9 is release 1.0:
+``make signoff`` of commit bffa534 from an empty ``build/`` folder, whose
+databases equal R6's (partition) and R8's (top); its record is "Release
+1.0". R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

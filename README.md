@@ -19,28 +19,32 @@ beside the two TLB macros, and the clock trunk from the southwest corner
 to one driver under each partition. The partition by unit is in
 `doc/images/vmu_bank_units.png` (run R6, `make bank-picture-units`).
 
-**Status.** Both levels are signed off. The partition `vmu_bank`: `signoff
-run signoff/vmu_bank.toml --record` gives SIGNOFF PASS on run R6, built by
-`make signoff` from a clean checkout at commit 31bd7f2 (and before on R4,
-with the same figures). The top `gyor_vmu`: `signoff run
-signoff/gyor_vmu.toml --record` gives SIGNOFF PASS with 29 checks passed
-on run R8, R7's routed top with the patch stage of commit ffc876f in the
-same checkout. The own scripts pass at both levels (flat timing, clock
-insertion and skew, layout figures, scan shift), and `signoff/pending` is
-empty. Release 1.0 has not been made: its build from an empty `build/`
-folder has not been run since R6.
+**Status.** Both levels are signed off, and this is release 1.0 (tag
+`v1.0`). The release run R9 is `make NUM_CORES=8 signoff` in a fresh
+clone of commit bffa534 with an empty `build/` folder: it built both
+levels from the RTL, and `signoff run` gave SIGNOFF PASS for the
+partition `vmu_bank` (29 checks) and the top `gyor_vmu` (30 checks), and
+again with `--release` at each level. Every database it built equals the
+one of the run that first signed it off: R6 for the partition, R8 for the
+top (R7's routed top with the patch stage of commit ffc876f). The own
+scripts pass at both levels (flat timing, clock insertion and skew,
+layout figures, scan shift), and `signoff/pending` is empty. The record
+is "Release 1.0" in `runs/`.
 
 ## Targets and results
 
-The run records in `runs/` are "First full pass: R1 to R3" and
-"Closure: R4 and later". A figure names the run that made it. R6 is
-`make NUM_CORES=8 signoff` in a clean checkout: both levels through the
-top's global route at commit 31bd7f2, the top's detailed route, ECO and
+The run records in `runs/` are "First full pass: R1 to R3",
+"Closure: R4 and later" and "Release 1.0". A figure names the run that
+made it. R6 is `make NUM_CORES=8 signoff` in a clean checkout: both
+levels through the top's global route at commit 31bd7f2, the top's detailed route, ECO and
 sign-off at commit 1a9503b (changes to the top's ECO only). R7 is the top
 again in that checkout from global placement (commit a25f03d), its ECO
 at commit 4911551 (changes to the top's ECO only). R8 is R7's ECO
 database with the patch stage of commit ffc876f, which swaps cells of the
-same footprint and changes no wire.
+same footprint and changes no wire. R9 is the release: `make signoff` of
+commit bffa534 from an empty `build/` folder. It gave every figure in
+this table again, unchanged, so the table keeps the run that first made
+each one.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,7 +88,7 @@ macros by the limits' fixed figures.
 | `scripts/` | own checks: four-state simulation, floorplan check, scan shift, flat timing, layout figures, drop by layer, layout pictures |
 | `mk/` | make targets for measurements, scan shift, hand-off views and pictures |
 | `doc/` | the interface, the plan, the floorplan, verification, DFT, measurements, integration notes, the models and the design review |
-| `runs/` | the table of flow runs, a record of each run that decided something, and the sign-off record |
+| `runs/` | the table of flow runs, a record of each run that decided something, the sign-off record and the release record |
 | `tests/cases/` | replay sequences of the models' counterexamples |
 
 ## Tools
@@ -128,11 +132,7 @@ unreachable). The plan's section "RTL freeze" gives each.
 `signoff/pending` is empty: every check of `signoff` and every own script
 passes at both levels.
 
-- Release 1.0: `make signoff` from a clean checkout with an empty
-  `build/` folder has not been run since R6, so no release has been cut
-  and `v1.0` is not tagged. R7 and R8 rebuilt only the top's stages whose
-  inputs changed, in the build folder of R6's clean checkout.
-- Thin margins on R8: flat insertion 2.4 ps under 595 ps, worst slew
+- Thin margins on R8 and R9: flat insertion 2.4 ps under 595 ps, worst slew
   1.3 ps under 320 ps, clock slew at TT 0.6 ps under 60 ps, setup 7.4 ps
   and hold 7.2 ps at the top. The insertion margin does not cover the
   typical-only SRAM views.
