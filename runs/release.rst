@@ -162,3 +162,15 @@ target                           result
                                  netlist, a netlist naming the macro, the
                                  write path with driving cells)
 ================================ =============================================
+
+After the tag
+-------------
+
+In the release clone, at ``v1.0``: the stamp rule of every stage found
+its input hash unchanged, and ``make NUM_CORES=8 signoff`` rebuilt no
+stage. It ran
+both sign-off runs (SIGNOFF PASS, 29 and 30 checks), ``make measure``
+(every figure in the table above, unchanged) and both scan flushes
+(pass). ``.ci/run`` on a fresh clone of ``v1.0``, with only PATH set and
+an empty HOME, passed in 22 min 32 s, beside scratch routing trials on
+the same machine.
