@@ -364,7 +364,10 @@ under each partition, at x = k (S + c) + S/2. The script gives the trunk
 and H-tree nets a rule of twice the width and spacing. Note that in R7's
 database this rule (``clock_trunk``) holds the layers' default widths and
 no spacing, because ``create_ndr`` did not accept the doubled values
-(ODB-1009 in the clock tree log, as in every run since R5). Each driver feeds its partition's clock
+(ODB-1009 in the clock tree log, as in every run since R5). Doubled
+widths are in none of ASAP7's width tables either, and run R10 with them
+stalled in detailed routing (record "Closure: R4 and later", R10). Each
+driver feeds its partition's clock
 pin, which is in the middle of the partition's south edge, a register tap
 and a gate tap. The top's registers and TLB macros hang on the register
 tap nearest them along x, and its clock gates on the gate tap. The tree

@@ -425,8 +425,12 @@ SLVT (the top's patch), and its trunk is at the default width (below).
   spacing, but ``create_ndr`` rejects the relative values it gives
   (ODB-1009 in the clock tree log of every run since R5, when the rule
   went in), so these nets are routed at the layers' default width and
-  spacing. Each
-  driver feeds its partition's ``clk`` pin, a register tap and a gate tap
+  spacing. Twice the width is also in none of ASAP7's width tables: run
+  R10, with the rule written as ``create_ndr`` accepts it, stalled in
+  detailed routing on "Rect Only" violations along the trunk. Widths from
+  the tables (120 nm on M4 and M5, 160 nm on M6 and M7) on the six shared
+  nets routed clean in scratch trials (record "Closure: R4 and later").
+  Each driver feeds its partition's ``clk`` pin, a register tap and a gate tap
   for the top's own sinks nearest to it along x.
 * After the tree is built below the taps, each register tap is delayed
   (BUFx4f, one a pass) until the mean arrival at its registers meets the

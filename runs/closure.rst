@@ -785,3 +785,63 @@ folder.
 The release build followed as run R9, in the record "Release 1.0": it
 built both levels from an empty ``build/`` folder and repeated R6's
 partition and R8's top file for file.
+
+R10: the trunk rule, tried
+--------------------------
+
+After the release we built the top again from its clock tree with the
+trunk rule written as ``create_ndr`` accepts it, ``{M4:M7 *2}`` in
+``flow/gyor_vmu/clock.tcl``. The run used a scratch clone of commit
+442231f with that one line changed, R7's databases up to placement and
+``make NUM_CORES=8 top-patch-gds``. The change is not in the repository.
+
+- Clock tree: no ODB-1009; the rule gave 48 nm on M4 and M5 and 64 nm on
+  M6 and M7. The tree and its log equal R7's but for run times, since
+  the placement estimate does not see the rule.
+- Global route: 0 overflow, 10.45% of the resources used (R7: 10.43%).
+- Detailed route: 12,499 violations after the first iteration (R7:
+  12,240), then 2,713, 2,321, 285, 166, 88, 70, 64 and 42, and 42 again
+  through three more iterations. All 42 were "Rect Only", 33 on M5 and 9
+  on M4, each on a trunk or H-tree net: ``clk_h_bank0_out`` 18,
+  ``clk_trunk_1_out`` 12, ``clk_h_west_out`` 6, ``clk_root_out`` 3 and
+  ``clk_h_bank1_out`` 3. After 1 h 36 min the kernel stopped the router
+  for lack of memory (27.5 GB at its peak, beside a sign-off run). We
+  did not start it again, since it had stopped converging.
+
+Cause: ASAP7's M2 to M7 allow only rectangles (``LEF58_RECTONLY``) and
+only the widths of their width tables: 24, 120, 216 nm and up on M4 and
+M5, 32, 160, 288 nm and up on M6 and M7. Twice the width is in no table,
+and where such a wire meets a via pad of the default width the merged
+shape is not a rectangle.
+
+``scripts/trunk_rule_trial.tcl`` then tried rules on R10's tree
+database in scratch sessions (4 threads, at most 20 iterations). It keeps
+only the 58 nets that carry a rule (the ten trunk and H-tree nets and the
+tree builder's root nets), gives the trunk and H-tree nets the rule
+named, and routes those 58 nets alone. On the partition's tree database
+it stops, as it must, with FLW-0981 (1 trunk net found, 10 expected).
+
+=========== ======================================== ====================================
+rule        on the trunk and H-tree nets             violations left
+=========== ======================================== ====================================
+none        default width and spacing                0
+x2          twice the width and spacing, M4 to M7    24 Rect Only, 18 on M5 and 6 on
+                                                     M4, on ``clk_h_west_out``,
+                                                     ``clk_trunk_1_out`` and
+                                                     ``clk_h_bank0_out``
+wide        120 nm on M4, M5; 160 nm on M6, M7;      13: 12 Rect Only on M5 and one
+            72 nm spacing                            spacing on M6, all on the four
+                                                     driver nets at the partitions'
+                                                     ``clk`` pins
+upper       160 nm on M6, M7; twice the spacing      0, but only 145 um of the trunk
+                                                     runs on M6 and M7
+wide_trunk  as wide on the six shared nets; the      0
+            four driver nets to the partitions'
+            pins at the default
+=========== ======================================== ====================================
+
+With ``wide_trunk`` the six shared nets run 702.9 um on M4 to M7 at five
+times the default width, and 39.0 um on M2 and M3 near their pins (734.7
+and 2.0 um with no rule). The next tree build takes that rule. Its gain
+in insertion is not measured: the flow's estimates before routing do not
+see the rule, and only a routed and extracted top shows it.

@@ -71,6 +71,8 @@ drivers and routed their nets again and failed sign-off, and the second
 swaps cells of the same footprint and changes no wire. R9 is release 1.0:
 ``make signoff`` of commit bffa534 from an empty ``build/`` folder, whose
 databases equal R6's (partition) and R8's (top); its record is "Release
-1.0". R4's sign-off row
+1.0". R10, after the release, built the top again from its clock tree
+with the trunk rule at twice the width; its detailed route did not
+converge and has no row (record "Closure: R4 and later"). R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

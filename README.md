@@ -85,7 +85,7 @@ macros by the limits' fixed figures.
 | `model/` | Murphi models of the L2 link and the bank pipeline, and the miss-queue depth check (`make model`) |
 | `flow/` | platform setup, SDC by level and mode, ORFS configuration by stage, and the scan, clock tree, floorplan, power grid and ECO scripts |
 | `signoff/` | sign-off configuration of each level, locked limits, supply feed points, open items |
-| `scripts/` | own checks: four-state simulation, floorplan check, scan shift, flat timing, layout figures, drop by layer, layout pictures |
+| `scripts/` | own checks: four-state simulation, floorplan check, scan shift, flat timing, layout figures, drop by layer, layout pictures; the clock trunk rule trial |
 | `mk/` | make targets for measurements, scan shift, hand-off views and pictures |
 | `doc/` | the interface, the plan, the floorplan, verification, DFT, measurements, integration notes, the models and the design review |
 | `runs/` | the table of flow runs, a record of each run that decided something, the sign-off record and the release record |
@@ -136,13 +136,19 @@ passes at both levels.
   1.3 ps under 320 ps, clock slew at TT 0.6 ps under 60 ps, setup 7.4 ps
   and hold 7.2 ps at the top. The insertion margin does not cover the
   typical-only SRAM views.
-- The clock trunk's rule of twice the width and spacing has never been
-  applied: `create_ndr` rejects the relative values that
-  `flow/gyor_vmu/clock.tcl` passes (ODB-1009 in the clock tree log since
-  R5), so the trunk and H-tree are routed at the default width. The
-  multiplier is written `*2`, not `2*` (`{M4:M7 *2}` gives 48 nm on M4 and
-  64 nm on M7, tried on the partition's floorplan database). Fixing it
-  means building the top's tree again.
+- The clock trunk's rule of twice the width and spacing is not applied:
+  `create_ndr` rejects the relative values that `flow/gyor_vmu/clock.tcl`
+  passes (ODB-1009 in the clock tree log since R5), so the trunk and
+  H-tree are routed at the default width. Written as `create_ndr`
+  accepts it (`{M4:M7 *2}`, run R10 after the release), the rule left
+  42 "Rect Only" violations on the trunk that detailed routing did not
+  clear, because twice the width is in none of ASAP7's width tables. In
+  scratch routes of the tree's rule-carrying nets
+  (`scripts/trunk_rule_trial.tcl`), widths from the tables (120 nm on M4
+  and M5, 160 nm on M6 and M7) routed clean on the six shared trunk nets
+  with the four nets to the partitions' pins left at the default. That
+  rule goes into the next tree build; its gain in insertion is not yet
+  measured. The record is "Closure: R4 and later", section R10.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
   `make bench-bad` (14.6 minutes, outside CI), because sign-off's mutant
