@@ -259,7 +259,16 @@ foreach net [$block getNets] {
 utl::info FLW 992 "$changed nets routed again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# OR_SEED and OR_K reach this route as they reach the flow's detailed
+# route (OR_K, a fraction of nets swapped in each worker's order; 0 swaps none).
+set eco_route_args {}
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend eco_route_args -or_seed $::env(OR_SEED)
+}
+if { [env_var_exists_and_non_empty OR_K] } {
+  lappend eco_route_args -or_k $::env(OR_K)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$eco_route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
