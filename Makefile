@@ -56,7 +56,7 @@ INPUTS_top-floorplan := flow/gyor_vmu/floorplan.tcl flow/gyor_vmu/pins.tcl \
   flow/gyor_vmu/macros.tcl flow/gyor_vmu/pdn.tcl flow/gyor_vmu/tapcell.tcl $(FLOORPLAN_SCRIPTS)
 INPUTS_top-gp := flow/place.mk flow/gyor_vmu/place.mk flow/gyor_vmu/place.tcl flow/gyor_vmu/rows.tcl \
   flow/gyor_vmu/port_buffers.tcl flow/gyor_vmu/test_mode.tcl flow/scripts/scan_stitch.tcl
-INPUTS_top-place := $(PLACE_SCRIPTS)
+INPUTS_top-place := $(PLACE_SCRIPTS) flow/gyor_vmu/place_repair.tcl
 INPUTS_top-cts := flow/gyor_vmu/backend.mk flow/gyor_vmu/clock.tcl $(CLOCK_SCRIPTS)
 INPUTS_top-final := flow/gyor_vmu/finish.mk $(FINAL_SCRIPTS)
 
