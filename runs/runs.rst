@@ -74,6 +74,9 @@ R12  vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
 R12  gyor_vmu placement -78.8 ps   -849.2 ps  --        --       --    not read
 R12  gyor_vmu clock     -12.9 ps   -12.9 ps   repaired  --       --    not read
 R12  gyor_vmu route     -3.9 ps    -3.9 ps    repaired  0        --    not read
+R12b gyor_vmu placement -78.3 ps   -1257.7 ps --        --       --    not read
+R12b gyor_vmu clock     +0.1 ps    0          repaired  --       --    not read
+R12b gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -97,7 +100,11 @@ R12a and R12 are the builds for release 1.1 on a new machine: R12a read
 the partition's views with the inputs' slew limit in every top stage and
 was stopped after global routing; R12 reads them in the ECO, patch and
 sign-off only (record "Closure: R4 and later", section "R12 and R13").
-R13, the second build of R12's global route, was stopped in its detailed
-route and has no row. R4's sign-off row
+R12's detailed route was stopped in its eighth iteration with 512
+violations, all in one spot, and has no row. R12b is R12's top again from
+global placement in the same clone, with each region's cells moved into
+their region ahead of legalization (commit 9f70635). R13, the second
+build of R12's global route, was stopped in its detailed route, and
+ended once by the kernel for want of memory; it has no row. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.
