@@ -60,8 +60,9 @@ INPUTS_top-place := $(PLACE_SCRIPTS) flow/gyor_vmu/place_repair.tcl
 INPUTS_top-cts := flow/gyor_vmu/backend.mk flow/gyor_vmu/clock.tcl $(CLOCK_SCRIPTS)
 INPUTS_top-final := flow/gyor_vmu/finish.mk $(FINAL_SCRIPTS)
 
-# The top follows the partition's views by content: its floorplan needs
-# only the abstract, its clock tree and timing the Liberty views.
+# The top follows the partition's views by content: every stage from the
+# top's synthesis database on reads the abstract and the Liberty views
+# (the floorplan and the timing-driven placement time through them).
 INPUTS_bank-lef = $(BANK_ECO_RESULTS)/vmu_bank.lef
 INPUTS_bank-libs = $(BANK_ECO_RESULTS)/vmu_bank_slow.lib $(BANK_ECO_RESULTS)/vmu_bank_fast.lib \
   $(BANK_ECO_RESULTS)/vmu_bank_clock_slow.txt
@@ -86,7 +87,7 @@ define level_stages
 $(2)/1_2_yosys.v: $(STAMPS)/$(1)-synth.sha $(PLATFORM_STAMP)
 	$(3) do-yosys-canonicalize do-yosys
 
-$(2)/1_synth.odb: $(2)/1_2_yosys.v $(STAMPS)/$(1)-sdc.sha $(4)
+$(2)/1_synth.odb: $(2)/1_2_yosys.v $(STAMPS)/$(1)-sdc.sha $(4) $(5)
 	cp $$(LEVEL_SDC_$(1)) $(2)/1_2_yosys.sdc
 	$(3) do-1_synth
 

@@ -208,10 +208,6 @@ under the top's setup and slew rows and asked for their removal.
   placement moved and the core reset into the eastern `l2_req_valid`
   masks read -151 ps after global routing, so placement, tree and
   routing read the views without it.
-- The Makefile makes only the top's tree stage depend on the partition's
-  Liberty views, but its floorplan and its timing-driven placement read
-  them too: a change of the views alone does not redo the top's
-  placement.
 - Weaknesses: the partition checks bound into the bench (a dirty line is
   valid, no valid bit on a pending fill, and four more) run only in
   `make bench-bad` (14.6 minutes, outside CI), because sign-off's mutant
