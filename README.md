@@ -39,7 +39,9 @@ gates are SLVT, the trunk's six shared nets carry a rule of widths from
 ASAP7's width tables, the ECO aims at +45 ps of setup, +10 ps of hold and
 256 ps of slew and gives far clock leaves their own buffer, fed from
 whichever side of the leaf driver lands nearer the leaf's mean, and the
-patch moves the cells of paths under +40 ps to SLVT. The partition's
+patch moves the cells of paths under +40 ps to SLVT. The top's
+placement moves each region's cells into their region ahead of
+legalization. The partition's
 hand-off Liberty views now hold every input to 320 ps of slew; the top's
 ECO, patch and sign-off read them, and its placement, tree and routing
 read the views without that limit (record "Closure: R4 and later",
@@ -52,10 +54,22 @@ typical, each inside the design targets for release 1.1, and flat skew
 
 Release 1.1 is not made. On a new machine, whose build folders were
 gone, R12 built both levels again with this flow: the partition signed
-off (SIGNOFF PASS, every figure equal to R6's), and the top's detailed
-route was in its sixth iteration (758 violations after the fifth) when
-this session ended; neither the top's sign-off nor the second
-build (R13) has run to its end.
+off (SIGNOFF PASS, every figure equal to R6's), but the top's detailed
+route did not converge (512 violations after seven iterations, 3 h 24 min,
+all in one 20 x 10 um spot). Its cause was in the top's placement:
+legalization packed 157 cells of crossbar slice 2 into the east end of
+their strip, at 93% of a bin. The top's placement now moves each
+region's cells into their region ahead of legalization (commit 9f70635;
+record "Closure: R4 and later", sections "R12's detailed route, again"
+and "R12b"). R12b, R12's top again from global placement with that step,
+had 814 hold buffers after the tree against R12's 4,013, and no
+overflow at global routing; its detailed route ended its first
+iteration at 11,716 violations (R12: 12,826) and was stopped in its
+second with the rest of this work. R14, `make NUM_CORES=8` from an empty `build/`
+folder in a fresh clone of commit 8648c63, had reached the top's global
+route, with a partition, a synthesized top and a placement equal to
+R12b's. R14's sign-off and the second build (R13, from R14's global
+route with `OR_SEED=1 OR_K=0.05` at 6 threads) are still to run.
 
 ## Targets and results
 
@@ -72,8 +86,9 @@ commit bffa534 from an empty `build/` folder. It gave every figure of
 R6 and R8 again, unchanged. R11 is the top built again on the previous
 machine from R7's placement with the flow of commit 470093b (record
 "Closure: R4 and later", R11); the partition is R6's. This commit's flow
-differs from 470093b in the ECO's leaf step and the partition's hand-off
-views, which no signed-off top has used yet (R12, not finished). The
+differs from 470093b in the ECO's leaf step, the partition's hand-off
+views and the placement's region step, which no signed-off top has used
+yet (R14, not finished). The
 top's rows give R11, and release 1.0's figures stand in the record
 "Release 1.0". R12's partition, built again on a new machine, signed off
 with every figure of R6.
@@ -183,17 +198,15 @@ unreachable). The plan's section "RTL freeze" gives each.
 `signoff/pending` is empty: on R11, `signoff run` found nothing failing
 under the top's setup and slew rows and asked for their removal.
 
-- Release 1.1 is not made. Still to run: R12's top from its detailed
-  route to sign-off with the own scripts, and R13, the second build of R12's
-  global route. R13 routed with `OR_SEED=1` at 6 threads beside R12 and
-  gave the same violation counts after the first iteration (10,249 and
-  12,826); it was stopped there to give R12 the machine, so whether the
-  seed changes the routed DEF is not known yet.
-- R12 is not one command from an empty folder: the partition was built
-  from an empty `build/` folder in a fresh clone at commit b9140a4, and
-  the top from synthesis in a second clone with that partition copied
-  with its stamps, at inputs equal to commit 36278da's (record, section
-  "R12 and R13").
+- Release 1.1 is not made. Still to run: R14 from its global route to
+  sign-off with the own scripts (`make NUM_CORES=8 signoff` in its
+  clone), and R13 from R14's global route with `OR_SEED=1 OR_K=0.05` at
+  6 threads. `OR_SEED` alone swaps no net (the number of swaps is the
+  nets times `OR_K`, whose default is 0); with `OR_K` at 0.05 the first
+  iteration on R12's global route ended at 12,797 violations against
+  12,826, so the route changes. Two detailed routes of the top do not
+  fit in the machine's 47 GB (R13 was ended by the kernel beside R12),
+  so R13's route must wait for R14's ECO to end.
 - R11's flat skew, 97.8 ps at SS, missed its 95 ps target (limit 100 ps),
   because of partition 1's reset register on its own clock buffer fed
   from its leaf driver's input. The leaf step now picks the buffer's
