@@ -77,6 +77,7 @@ R12  gyor_vmu route     -3.9 ps    -3.9 ps    repaired  0        --    not read
 R12b gyor_vmu placement -78.3 ps   -1257.7 ps --        --       --    not read
 R12b gyor_vmu clock     +0.1 ps    0          repaired  --       --    not read
 R12b gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
+R14  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -103,7 +104,9 @@ sign-off only (record "Closure: R4 and later", section "R12 and R13").
 R12's detailed route was stopped in its eighth iteration with 512
 violations, all in one spot, and has no row. R12b is R12's top again from
 global placement in the same clone, with each region's cells moved into
-their region ahead of legalization (commit 9f70635). R13, the second
+their region ahead of legalization (commit 9f70635). R14 is ``make
+NUM_CORES=8 top-grt`` from an empty ``build/`` folder in a fresh clone
+of commit 8648c63's flow; its global route guides equal R12b's. R13, the second
 build of R12's global route, was stopped in its detailed route, and
 ended once by the kernel for want of memory; it has no row. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
