@@ -78,6 +78,7 @@ R12b gyor_vmu placement -78.3 ps   -1257.7 ps --        --       --    not read
 R12b gyor_vmu clock     +0.1 ps    0          repaired  --       --    not read
 R12b gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 R14  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
+R14  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
