@@ -180,6 +180,11 @@ make check-top   # the floorplan check on the top's placement; check-top-bad
 make model       # the Murphi models (outside CI)
 ```
 
+Run `make signoff` and the stage targets without `-j`: the flag reaches
+the flow's own make, which then starts a stage's steps side by side (in
+run R14 the route stage's fill step started beside its detailed route
+and stopped for want of the routed database).
+
 `build/` holds every generated file. Each stage saves its database and
 depends on a hash of its committed inputs, so a stage is redone when the
 content of one of its inputs changes, not its date.
