@@ -65,11 +65,16 @@ and "R12b"). R12b, R12's top again from global placement with that step,
 had 814 hold buffers after the tree against R12's 4,013, and no
 overflow at global routing; its detailed route ended its first
 iteration at 11,716 violations (R12: 12,826) and was stopped in its
-second with the rest of this work. R14, `make NUM_CORES=8` from an empty `build/`
-folder in a fresh clone of commit 8648c63, had reached the top's global
-route, with a partition, a synthesized top and a placement equal to
-R12b's. R14's sign-off and the second build (R13, from R14's global
-route with `OR_SEED=1 OR_K=0.05` at 6 threads) are still to run.
+second with the rest of this work. R14 is `make NUM_CORES=8 signoff`
+from an empty `build/` folder in a fresh clone of commit 8648c63's flow.
+Its partition signed off (SIGNOFF PASS, 29 checks, every figure of R6),
+and the top's detailed route converged with the placement step: from
+11,685 violations to none in eight iterations and 2 h 9 min (record
+"Closure: R4 and later", section "R14's detailed route"). The flow's
+final report read -18.5 ps (R7: -28.3 ps). R14's ECO, which routes the
+whole top again, takes as long as the detailed route. R14's top
+sign-off and the second build (R13, from R14's global route with
+`OR_SEED=1 OR_K=0.05` at 12 threads) are still to run.
 
 ## Targets and results
 
@@ -203,10 +208,11 @@ unreachable). The plan's section "RTL freeze" gives each.
 `signoff/pending` is empty: on R11, `signoff run` found nothing failing
 under the top's setup and slew rows and asked for their removal.
 
-- Release 1.1 is not made. Still to run: R14 from its global route to
-  sign-off with the own scripts (`make NUM_CORES=8 signoff` in its
-  clone), and R13 from R14's global route with `OR_SEED=1 OR_K=0.05` at
-  6 threads. `OR_SEED` alone swaps no net (the number of swaps is the
+- Release 1.1 is not made. Still to run: R14 from its ECO to sign-off
+  with the own scripts (`make NUM_CORES=8 signoff -o signoff-bank` in
+  its clone), and R13 from R14's global route with `OR_SEED=1
+  OR_K=0.05` at 12 threads (a thread count other than R14's 8, taken for
+  time: each of the two full routes takes about two hours). `OR_SEED` alone swaps no net (the number of swaps is the
   nets times `OR_K`, whose default is 0); with `OR_K` at 0.05 the first
   iteration on R12's global route ended at 12,797 violations against
   12,826, so the route changes. Two detailed routes of the top do not
