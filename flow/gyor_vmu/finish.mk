@@ -14,7 +14,8 @@ export ECO_EARLY_CLOCK = u_reset/u_core_sync/q$$_DFF_P_
 # nets that test_mode's case analysis holds constant are repaired for slew
 # with it free; a pclk register far from its leaf driver gets a buffer of
 # its own; the repairs after these edits start from placement estimates;
-# and the detailed route after the edits starts from no wires.
-export ECO_EXTRA_TCL = $(LEVEL_DIR)/eco_timing.tcl $(LEVEL_DIR)/constant_nets.tcl \
-  $(LEVEL_DIR)/clock_leaves.tcl $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/eco_estimate.tcl \
-  $(LEVEL_DIR)/eco_route.tcl
+# and the detailed route after the edits routes again only the nets that
+# they touch, with their near neighbours (eco_route.tcl, which lists the
+# cells ahead of every edit and so comes first).
+export ECO_EXTRA_TCL = $(LEVEL_DIR)/eco_route.tcl $(LEVEL_DIR)/eco_timing.tcl $(LEVEL_DIR)/constant_nets.tcl \
+  $(LEVEL_DIR)/clock_leaves.tcl $(LEVEL_DIR)/test_mode.tcl $(LEVEL_DIR)/eco_estimate.tcl

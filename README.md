@@ -65,16 +65,22 @@ and "R12b"). R12b, R12's top again from global placement with that step,
 had 814 hold buffers after the tree against R12's 4,013, and no
 overflow at global routing; its detailed route ended its first
 iteration at 11,716 violations (R12: 12,826) and was stopped in its
-second with the rest of this work. R14 is `make NUM_CORES=8 signoff`
-from an empty `build/` folder in a fresh clone of commit 8648c63's flow.
-Its partition signed off (SIGNOFF PASS, 29 checks, every figure of R6),
-and the top's detailed route converged with the placement step: from
-11,685 violations to none in eight iterations and 2 h 9 min (record
-"Closure: R4 and later", section "R14's detailed route"). The flow's
-final report read -18.5 ps (R7: -28.3 ps). R14's ECO, which routes the
-whole top again, takes as long as the detailed route. R14's top
-sign-off and the second build (R13, from R14's global route with
-`OR_SEED=1 OR_K=0.05` at 12 threads) are still to run.
+second with the rest of this work. R14, `make NUM_CORES=8 signoff` from an empty `build/` folder in a
+fresh clone of commit 8648c63's flow, signed off its partition (SIGNOFF
+PASS, 29 checks, every figure of R6), and the top's detailed route
+converged with the placement step (11,685 violations to none in eight
+iterations and 2 h 9 min). Its ECO routed the whole top again in
+2 h 21 min, and the top's `signoff run` had passed the 26 checks it had
+finished when the machine was shut down; R14 has no verdict, and its
+build folder was lost with the machine (record "Closure: R4 and later",
+section "R14's ECO, patch and sign-off").
+
+A full build with an ECO that routes every net again takes longer than
+one stretch of work on the build machine. The top's ECO now routes again
+only the nets its edits touch and their near neighbours, and keeps every
+other wire; it falls back to routing every net if the router stops on a
+pin (section "R15"). R15, `make NUM_CORES=8 signoff` with this flow from
+an empty `build/` folder in a fresh clone, is the next build.
 
 ## Targets and results
 
