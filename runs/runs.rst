@@ -79,6 +79,9 @@ R12b gyor_vmu clock     +0.1 ps    0          repaired  --       --    not read
 R12b gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 R14  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 R14  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
+R15  vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
+R15  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
+R15  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -109,6 +112,11 @@ their region ahead of legalization (commit 9f70635). R14 is ``make
 NUM_CORES=8 top-grt`` from an empty ``build/`` folder in a fresh clone
 of commit 8648c63's flow; its global route guides equal R12b's. R13, the second
 build of R12's global route, was stopped in its detailed route, and
-ended once by the kernel for want of memory; it has no row. R4's sign-off row
+ended by the kernel for want of memory, once beside R12 and once beside
+R14's sign-off; it has no row. R15 is the build again on a new machine:
+``make NUM_CORES=8 top-grt`` from an empty ``build/`` folder, then
+``make NUM_CORES=12 signoff`` from the global route with the ECO that
+keeps untouched wires (commit 1e64953); its routed database equals
+R14's by md5. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.
