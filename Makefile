@@ -235,12 +235,17 @@ top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 # SLVT (trunk_vt.tcl, for the flat insertion), the cells of paths under
 # +40 ps of setup to SLVT (setup_vt.tcl), then the drivers of pins
 # over 280 ps, 12.5% under the slew limit, to a faster threshold voltage.
+# Last, the nets with a non-default rule (the trunk's) are routed again
+# with every other wire kept (patch_route.tcl): the ECO's route keeps their
+# wires, and put new wires beside them at a default wire's spacing (R15).
 # Its final report, GDS and netlist are the top's hand-off.
 TOP_PATCH = $(TOP) FLOW_VARIANT=patch $(TOP_HANDOFF_LIBS)
 TOP_PATCH_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/patch
-INPUTS_top-patch := flow/scripts/eco_slew.tcl flow/gyor_vmu/trunk_vt.tcl flow/gyor_vmu/setup_vt.tcl
+INPUTS_top-patch := flow/scripts/eco_slew.tcl flow/gyor_vmu/trunk_vt.tcl flow/gyor_vmu/setup_vt.tcl \
+  flow/gyor_vmu/patch_route.tcl
 PATCH_SETTINGS := SLEW_PATCH_LIMIT=320 SLEW_PATCH_MARGIN=12.5 SETUP_PATCH_TARGET_PS=40 \
-  PATCH_EXTRA_TCL="$(CURDIR)/flow/gyor_vmu/trunk_vt.tcl $(CURDIR)/flow/gyor_vmu/setup_vt.tcl"
+  PATCH_EXTRA_TCL="$(CURDIR)/flow/gyor_vmu/trunk_vt.tcl $(CURDIR)/flow/gyor_vmu/setup_vt.tcl" \
+  PATCH_ROUTE_TCL=$(CURDIR)/flow/gyor_vmu/patch_route.tcl
 
 $(TOP_PATCH_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb $(STAMPS)/top-patch.sha
 	mkdir -p $(TOP_PATCH_RESULTS)

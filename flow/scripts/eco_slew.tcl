@@ -4,7 +4,8 @@
 # slew. The driver of each signal pin within SLEW_PATCH_MARGIN percent of
 # SLEW_PATCH_LIMIT moves to a faster threshold voltage (RVT, LVT, SLVT),
 # the first that brings every load of its net under that target, or the
-# fastest. Writes 6_1_fill.odb of the patch variant.
+# fastest. Last, the level's own route (PATCH_ROUTE_TCL). Writes
+# 6_1_fill.odb of the patch variant.
 #
 # Resizing the drivers instead routed their nets and their neighbours'
 # again (run R8, first attempt): the route kept the other wires, but wrote
@@ -142,5 +143,12 @@ foreach {name slew} $over {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# LEVEL'S OWN ROUTE
+# Nets that the level routes again after the swaps (PATCH_ROUTE_TCL); the
+# figures above are those of the wires before it.
+foreach script [env_var_or_empty PATCH_ROUTE_TCL] {
+  source $script
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
