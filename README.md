@@ -75,12 +75,22 @@ finished when the machine was shut down; R14 has no verdict, and its
 build folder was lost with the machine (record "Closure: R4 and later",
 section "R14's ECO, patch and sign-off").
 
-A full build with an ECO that routes every net again takes longer than
-one stretch of work on the build machine. The top's ECO now routes again
-only the nets its edits touch and their near neighbours, and keeps every
-other wire; it falls back to routing every net if the router stops on a
-pin (section "R15"). R15, `make NUM_CORES=8 signoff` with this flow from
-an empty `build/` folder in a fresh clone, is the next build.
+R15 is the build again on a new machine, whose build folders were gone:
+`make NUM_CORES=8 top-grt` from an empty `build/` folder in a fresh
+clone, then `make NUM_CORES=12 signoff` from the global route. Its
+partition signed off again (SIGNOFF PASS, 29 checks, every figure of
+R6), and its top's routed database equals R14's by md5: the thread count
+does not change the route. The top's ECO now keeps the wires that its
+edits do not touch (60% of the top's nets on R15); on R15 it ended at
++15.5 ps of setup (R14, which routed every net again: +5.0 ps), but its
+route took longer than a full one. The top's first sign-off on R15 gave
+SIGNOFF FAIL with 28 checks passed: setup +52.3 ps at SS, hold +6.4 ps
+at FF, worst slew 290.6 ps, clock slew 56.8 ps at TT, each inside its
+design target, and three M6 spacing errors where the ECO had routed two
+nets beside the trunk's kept wide wire at a default wire's spacing. The
+patch now routes the nets with a non-default rule again (record
+"Closure: R4 and later", sections "R15" to "R15's patch and first
+sign-off").
 
 ## Targets and results
 
