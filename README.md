@@ -224,21 +224,21 @@ unreachable). The plan's section "RTL freeze" gives each.
 `signoff/pending` is empty: on R11, `signoff run` found nothing failing
 under the top's setup and slew rows and asked for their removal.
 
-- Release 1.1 is not made. R15 is the build of this flow: the partition
-  and the top to its global route by `make NUM_CORES=8 top-grt` from an
-  empty `build/` folder in a fresh clone, then `make NUM_CORES=12
-  signoff -o signoff-bank` from the global route (12 threads for time:
-  a full build at 8 threads takes longer than one stretch of work on the
-  build machine), with the partition's sign-off run beside the top's
-  stages. The second build, from the same global route with another
-  detailed route, is still to run. The thread count alone does not
-  change the route: R15's first iteration at 12 threads ended at 11,685
-  violations, as R14's did at 8. `OR_SEED=1 OR_K=0.05` does (R13: 11,702
-  on R14's global route; on R12's, 12,797 against 12,826). `OR_SEED`
-  alone swaps no net (the number of swaps is the nets times `OR_K`, whose
-  default is 0). Two detailed routes of the top do not fit in the
-  machine's 47 GB (R13 was ended by the kernel beside R12, and again
-  beside R14's sign-off).
+- Release 1.1 is not made. R15 is the first of its two builds: the
+  partition and the top to its global route by `make NUM_CORES=8
+  top-grt` from an empty `build/` folder in a fresh clone, then `make
+  NUM_CORES=12 signoff` from the global route (12 threads for time; the
+  route is the same at 8 and 12), with the partition's sign-off run
+  beside the top's stages. Its top has not yet signed off with the
+  patch's route of the ruled nets (record "Closure: R4 and later",
+  section "R15's patch and first sign-off"), and `make measure` and the
+  top's scan flush have not run on it. The second build, R13, from the
+  same global route with `OR_SEED=1 OR_K=0.05` (the thread count alone
+  does not change the route), differs from R15 from its first iteration
+  (11,702 violations against 11,685) and was stopped in its third for
+  want of memory beside R15's patch. `OR_SEED` alone swaps no net (the
+  number of swaps is the nets times `OR_K`, whose default is 0). Two
+  detailed routes of the top do not fit in the machine's 47 GB.
 - R11's flat skew, 97.8 ps at SS, missed its 95 ps target (limit 100 ps),
   because of partition 1's reset register on its own clock buffer fed
   from its leaf driver's input. The leaf step now picks the buffer's
@@ -263,9 +263,12 @@ under the top's setup and slew rows and asked for their removal.
   the wires that its edits do not touch, as the partition's ECO always
   has, but a detailed route that kept the wires of R7's ECO route broke
   sign-off's routing, DRC and LVS checks across the die (R8, first
-  attempt), for a cause we did not find, and no top with kept wires has
-  been signed off yet (R15 is the first); the patch can only swap
-  threshold voltages; the top's ECO
+  attempt), for a cause we did not find, and the router applies a
+  non-default rule only to the nets it routes, so the ECO's route put
+  wires beside the kept trunk at a default wire's spacing on R15, and
+  the patch routes the ruled nets again; no top with kept wires has
+  signed off yet; the patch's slew step can only swap threshold
+  voltages; the top's ECO
   repairs setup on global route parasitics, which on R11 read bank 3's
   output `l2_req_valid[3]` at -37.5 ps, where the extraction puts no
   path under +9.1 ps, and stopped repair there, and the
