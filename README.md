@@ -151,13 +151,15 @@ cover the variation that a rebuild on a second machine showed:
 | hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +6.4 ps |
 | worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps |
 | clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps |
-| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | not run |
-| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | not run |
+| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 532.9 ps |
+| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.8 ps, missed |
 
 R15's first top sign-off failed its routing check (three M6 spacing
 errors beside the kept trunk wire), so its figures are not signed off;
 they come from the same run's passing slack, electrical and clocks
-checks.
+checks, and from `make measure` on its netlists and parasitics. R15's
+flat skew misses its target by 0.8 ps; its earliest flop is again
+partition 1's reset register.
 
 R11's flat skew misses its target: its earliest flop is partition 1's
 reset register, which the ECO's new leaf step moved to a buffer of its
