@@ -88,9 +88,13 @@ SIGNOFF FAIL with 28 checks passed: setup +52.3 ps at SS, hold +6.4 ps
 at FF, worst slew 290.6 ps, clock slew 56.8 ps at TT, each inside its
 design target, and three M6 spacing errors where the ECO had routed two
 nets beside the trunk's kept wide wire at a default wire's spacing. The
-patch now routes the nets with a non-default rule again (record
-"Closure: R4 and later", sections "R15" to "R15's patch and first
-sign-off").
+patch now routes the 54 nets with a non-default rule again; on R15 that
+route converged in 58 min, and the patch's report, GDS and the top's
+sign-off on it did not finish, so R15's top has no verdict yet (record
+"Closure: R4 and later", sections "R15" to "R15's patch again"). The
+kept wires cost two routes of about an hour, against one full route of
+47 min on the same machine; they gave setup margin (+52.3 ps against
+R14's ECO at +5.0 ps).
 
 ## Targets and results
 
@@ -238,8 +242,9 @@ under the top's setup and slew rows and asked for their removal.
   route is the same at 8 and 12), with the partition's sign-off run
   beside the top's stages. Its top has not yet signed off with the
   patch's route of the ruled nets (record "Closure: R4 and later",
-  section "R15's patch and first sign-off"), and `make measure` and the
-  top's scan flush have not run on it. The second build, R13, from the
+  sections "R15's patch and first sign-off" and "R15's patch again");
+  `make measure` and the top's scan flush passed on the first sign-off's
+  netlists, with flat skew 95.8 ps against its 95 ps target. The second build, R13, from the
   same global route with `OR_SEED=1 OR_K=0.05` (the thread count alone
   does not change the route), differs from R15 from its first iteration
   (11,702 violations against 11,685) and was stopped in its third for
