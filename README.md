@@ -112,8 +112,9 @@ R6 and R8 again, unchanged. R11 is the top built again on the previous
 machine from R7's placement with the flow of commit 470093b (record
 "Closure: R4 and later", R11); the partition is R6's. This commit's flow
 differs from 470093b in the ECO's leaf step, the partition's hand-off
-views and the placement's region step, which no signed-off top has used
-yet (R14, not finished). The
+views, the placement's region step, the ECO's kept wires and the patch's
+route of the ruled nets, which no signed-off top has used yet (R14 and
+R15, not finished). The
 top's rows give R11, and release 1.0's figures stand in the record
 "Release 1.0". R12's partition, built again on a new machine, signed off
 with every figure of R6.
