@@ -82,6 +82,9 @@ R14  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
 R15  vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
 R15  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
 R15  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
+R15  gyor_vmu ECO       +15.5 ps   0          not read  0        0     not read
+R15  gyor_vmu patch     +52.3 ps   0          +6.3 ps   --       --    not read
+R15  gyor_vmu sign-off  +52.3 ps   0          +6.4 ps   --       3     4,281.7
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -117,6 +120,9 @@ R14's sign-off; it has no row. R15 is the build again on a new machine:
 ``make NUM_CORES=8 top-grt`` from an empty ``build/`` folder, then
 ``make NUM_CORES=12 signoff`` from the global route with the ECO that
 keeps untouched wires (commit 1e64953); its routed database equals
-R14's by md5. R4's sign-off row
+R14's by md5. R15's sign-off row is its first top sign-off, which failed
+on three M6 spacing errors (the DRC column) beside the kept trunk wire;
+the patch then routed the ruled nets again, and the sign-off on that
+patch did not finish. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.
