@@ -238,7 +238,6 @@ top-eco-gds: $(TOP_ECO_RESULTS)/6_final.gds
 # Last, the nets with a non-default rule (the trunk's) are routed again
 # with every other wire kept (patch_route.tcl): the ECO's route keeps their
 # wires, and put new wires beside them at a default wire's spacing (R15).
-# Its final report, GDS and netlist are the top's hand-off.
 TOP_PATCH = $(TOP) FLOW_VARIANT=patch $(TOP_HANDOFF_LIBS)
 TOP_PATCH_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/patch
 INPUTS_top-patch := flow/scripts/eco_slew.tcl flow/gyor_vmu/trunk_vt.tcl flow/gyor_vmu/setup_vt.tcl \
@@ -265,6 +264,38 @@ $(TOP_PATCH_RESULTS)/6_final.gds: $(TOP_PATCH_RESULTS)/6_final.odb
 top-patch: $(TOP_PATCH_RESULTS)/6_final.odb
 top-patch-gds: $(TOP_PATCH_RESULTS)/6_final.gds
 
+# TRIM
+# The patch's route of the ruled nets moves the trunk's wires, and with
+# them every clock arrival: on R15 hold at FF fell from +6.4 to +4.9 ps.
+# The trim swaps cells for others of the same footprint on the patch's
+# own extraction, so that no wire changes: the far registers' clock
+# buffers to the threshold voltage nearest the mean arrival, then slower
+# cells on paths under 8 ps of hold at FF (trim.tcl). Its final report,
+# GDS and netlist are the top's hand-off.
+TOP_TRIM = $(TOP) FLOW_VARIANT=trim $(TOP_HANDOFF_LIBS)
+TOP_TRIM_RESULTS := $(BUILD)/gyor_vmu/results/asap7/gyor_vmu/trim
+INPUTS_top-trim := flow/scripts/trim.tcl
+TRIM_SETTINGS := TRIM_HOLD_TARGET_PS=8 TRIM_SETUP_FLOOR_PS=40 TRIM_SLEW_TARGET_PS=280 \
+  SLEW_PATCH_LIMIT=320
+
+$(TOP_TRIM_RESULTS)/6_1_fill.odb: $(TOP_PATCH_RESULTS)/6_final.odb $(STAMPS)/top-trim.sha
+	mkdir -p $(TOP_TRIM_RESULTS)
+	cp $(TOP_PATCH_RESULTS)/scan_chains.txt $(TOP_TRIM_RESULTS)/scan_chains.txt
+	$(TOP_TRIM) ECO_SOURCE=$(TOP_PATCH_RESULTS) $(TRIM_SETTINGS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/trim.tcl RUN_LOG_NAME_STEM=6_0_trim run
+
+$(TOP_TRIM_RESULTS)/6_final.odb: $(TOP_TRIM_RESULTS)/6_1_fill.odb
+	cp $(TOP_PATCH_RESULTS)/6_final.sdc $(TOP_TRIM_RESULTS)/6_1_fill.sdc
+	cp $(TOP_PATCH_RESULTS)/6_final.sdc $(TOP_TRIM_RESULTS)/6_final.sdc
+	$(TOP_TRIM) do-6_report
+
+$(TOP_TRIM_RESULTS)/6_final.gds: $(TOP_TRIM_RESULTS)/6_final.odb
+	$(TOP_TRIM) do-gds
+
+.PHONY: top-trim top-trim-gds
+top-trim: $(TOP_TRIM_RESULTS)/6_final.odb
+top-trim-gds: $(TOP_TRIM_RESULTS)/6_final.gds
+
 # ==============================================================================
 # SIGN-OFF
 # Every level from the checkout to GDS, the sign-off command on each, then
@@ -277,7 +308,7 @@ signoff: signoff-bank signoff-top
 signoff-bank: $(BANK_ECO_RESULTS)/6_final.gds $(BANK_VIEWS)
 	signoff run signoff/vmu_bank.toml
 
-signoff-top: $(TOP_PATCH_RESULTS)/6_final.gds signoff-bank
+signoff-top: $(TOP_TRIM_RESULTS)/6_final.gds signoff-bank
 	signoff run signoff/gyor_vmu.toml
 
 # The top's supply feed points follow its M9 straps. The file is committed.

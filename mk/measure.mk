@@ -17,7 +17,7 @@ MEASURE_BANK_SPEF_FF ?= $(MEASURE_SIGNOFF)/vmu_bank/parasitics/FF.spef
 MEASURE_TOP_SPEF_SS ?= $(MEASURE_SIGNOFF)/gyor_vmu/parasitics/SS.spef
 MEASURE_TOP_SPEF_FF ?= $(MEASURE_SIGNOFF)/gyor_vmu/parasitics/FF.spef
 MEASURE_BANK_DB ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/6_final.odb
-MEASURE_TOP_DB ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/patch/6_final.odb
+MEASURE_TOP_DB ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/trim/6_final.odb
 
 # 0 times ideal clocks, for a top that has no tree yet.
 MEASURE_CLOCK_TREE_BUILT ?= 1

@@ -8,8 +8,8 @@ SCAN_TOP_RESULTS := $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/base
 
 SCAN_BANK_NETLIST ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/6_final.v
 SCAN_BANK_LISTING ?= $(CURDIR)/build/vmu_bank/results/asap7/vmu_bank/eco/scan_chains.txt
-SCAN_TOP_NETLIST ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/patch/6_final.v
-SCAN_TOP_LISTING ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/patch/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/trim/6_final.v
+SCAN_TOP_LISTING ?= $(CURDIR)/build/gyor_vmu/results/asap7/gyor_vmu/trim/scan_chains.txt
 
 SCAN_FLUSH := scripts/scan_flush.py
 

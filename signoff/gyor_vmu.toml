@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/gyor_vmu/results/asap7/gyor_vmu/base/1_2_yosys.v"
-odb = "build/gyor_vmu/results/asap7/gyor_vmu/patch/6_final.odb"
-gds = "build/gyor_vmu/results/asap7/gyor_vmu/patch/6_final.gds"
+odb = "build/gyor_vmu/results/asap7/gyor_vmu/trim/6_final.odb"
+gds = "build/gyor_vmu/results/asap7/gyor_vmu/trim/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
