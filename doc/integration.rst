@@ -75,7 +75,9 @@ platform setup   --         --                     ``setup_platform.sh``        
 
 The partition's views come from the ECO variant of its flow (``eco/`` in
 its results) and the top's from the patch after its ECO (``patch/``),
-which is what sign-off reads. The corners are those of
+which is what release 1.0's sign-off read; on the main line they come
+from the trim after the patch (``trim/``), which swaps cells of the same
+footprint and changes no wire. The corners are those of
 the ASAP7 libraries:
 
 ====== ========= ============ ==================

@@ -85,6 +85,11 @@ R15  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
 R15  gyor_vmu ECO       +15.5 ps   0          not read  0        0     not read
 R15  gyor_vmu patch     +52.3 ps   0          +6.3 ps   --       --    not read
 R15  gyor_vmu sign-off  +52.3 ps   0          +6.4 ps   --       3     4,281.7
+R15  gyor_vmu patch 2   +52.6 ps   0          +5.0 ps   --       --    not read
+R15  gyor_vmu sign-off  +52.6 ps   0          +4.9 ps   --       clean 4,281.7
+R15  gyor_vmu trim      +52.6 ps   0          +8.3 ps   --       --    not read
+R15  gyor_vmu sign-off  +52.6 ps   0          +8.0 ps   --       clean 4,281.7
+R13  gyor_vmu final     -20.1 ps   -55.2 ps   repaired  0        0     not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -122,7 +127,11 @@ R14's sign-off; it has no row. R15 is the build again on a new machine:
 keeps untouched wires (commit 1e64953); its routed database equals
 R14's by md5. R15's sign-off row is its first top sign-off, which failed
 on three M6 spacing errors (the DRC column) beside the kept trunk wire;
-the patch then routed the ruled nets again, and the sign-off on that
-patch did not finish. R4's sign-off row
+the patch then routed the ruled nets again (patch 2), whose sign-off
+passed with hold 0.1 ps under its design target; the trim (commit
+32d6642) then swapped four cells, and its sign-off passed with every
+design target met. R13 is the second build of the top from R15's global
+route, with ``OR_SEED=1 OR_K=0.05`` and the detailed route at 6 threads,
+whose routed database differs from R15's. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

@@ -36,65 +36,35 @@ machine").
 
 This commit's flow is the candidate for release 1.1: the top's clock
 gates are SLVT, the trunk's six shared nets carry a rule of widths from
-ASAP7's width tables, the ECO aims at +45 ps of setup, +10 ps of hold and
-256 ps of slew and gives far clock leaves their own buffer, fed from
-whichever side of the leaf driver lands nearer the leaf's mean, and the
-patch moves the cells of paths under +40 ps to SLVT. The top's
-placement moves each region's cells into their region ahead of
-legalization. The partition's
-hand-off Liberty views now hold every input to 320 ps of slew; the top's
-ECO, patch and sign-off read them, and its placement, tree and routing
-read the views without that limit (record "Closure: R4 and later",
-section "R12 and R13"). Run R11 built the top with the flow of commit
-470093b on the previous machine from R7's placement, and `signoff run`
-gave SIGNOFF PASS for the top (29 checks, `--record`): setup +48.2 ps at
-SS, hold +8.2 ps at FF, worst slew 296.3 ps, clock slew 51.5 ps at
-typical, each inside the design targets for release 1.1, and flat skew
-97.8 ps, which misses its target (table below).
+ASAP7's width tables, the placement moves each region's cells into their
+region ahead of legalization, the ECO aims at +45 ps of setup, +10 ps of
+hold and 256 ps of slew, gives far clock leaves their own buffer and
+routes again only the nets that its edits touch, with their neighbours;
+the patch moves the cells of paths under +40 ps to SLVT and routes the
+nets with a non-default rule again; and the trim swaps cells of the same
+footprint on the patch's extraction, for the far registers' clock
+arrival and for paths under 8 ps of hold at FF. The partition's hand-off
+Liberty views hold every input to 320 ps of slew; the top's ECO, patch,
+trim and sign-off read them (record "Closure: R4 and later", sections
+"R12 and R13" to "The trim").
 
-Release 1.1 is not made. On a new machine, whose build folders were
-gone, R12 built both levels again with this flow: the partition signed
-off (SIGNOFF PASS, every figure equal to R6's), but the top's detailed
-route did not converge (512 violations after seven iterations, 3 h 24 min,
-all in one 20 x 10 um spot). Its cause was in the top's placement:
-legalization packed 157 cells of crossbar slice 2 into the east end of
-their strip, at 93% of a bin. The top's placement now moves each
-region's cells into their region ahead of legalization (commit 9f70635;
-record "Closure: R4 and later", sections "R12's detailed route, again"
-and "R12b"). R12b, R12's top again from global placement with that step,
-had 814 hold buffers after the tree against R12's 4,013, and no
-overflow at global routing; its detailed route ended its first
-iteration at 11,716 violations (R12: 12,826) and was stopped in its
-second with the rest of this work. R14, `make NUM_CORES=8 signoff` from an empty `build/` folder in a
-fresh clone of commit 8648c63's flow, signed off its partition (SIGNOFF
-PASS, 29 checks, every figure of R6), and the top's detailed route
-converged with the placement step (11,685 violations to none in eight
-iterations and 2 h 9 min). Its ECO routed the whole top again in
-2 h 21 min, and the top's `signoff run` had passed the 26 checks it had
-finished when the machine was shut down; R14 has no verdict, and its
-build folder was lost with the machine (record "Closure: R4 and later",
-section "R14's ECO, patch and sign-off").
+R15 is the build on this machine: `make NUM_CORES=8 top-grt` from an
+empty `build/` folder in a fresh clone, then the rest from the global
+route with `make NUM_CORES=12` (the thread count does not change the
+route: R15's routed database equals R14's by md5). Its partition signed
+off (SIGNOFF PASS, 29 checks, every figure of R6). Its top, after the
+trim (commit 32d6642), gave SIGNOFF PASS with 29 checks and `--record`:
+setup +52.6 ps at SS, hold +8.0 ps at FF, worst slew 290.6 ps, clock
+slew 56.8 ps at TT; `make measure` and `make scan-flush-top` passed,
+with flat insertion 535.7 ps and flat skew 87.4 ps. Every design target
+for release 1.1 is met on R15 (table below).
 
-R15 is the build again on a new machine, whose build folders were gone:
-`make NUM_CORES=8 top-grt` from an empty `build/` folder in a fresh
-clone, then `make NUM_CORES=12 signoff` from the global route. Its
-partition signed off again (SIGNOFF PASS, 29 checks, every figure of
-R6), and its top's routed database equals R14's by md5: the thread count
-does not change the route. The top's ECO now keeps the wires that its
-edits do not touch (60% of the top's nets on R15); on R15 it ended at
-+15.5 ps of setup (R14, which routed every net again: +5.0 ps), but its
-route took longer than a full one. The top's first sign-off on R15 gave
-SIGNOFF FAIL with 28 checks passed: setup +52.3 ps at SS, hold +6.4 ps
-at FF, worst slew 290.6 ps, clock slew 56.8 ps at TT, each inside its
-design target, and three M6 spacing errors where the ECO had routed two
-nets beside the trunk's kept wide wire at a default wire's spacing. The
-patch now routes the 54 nets with a non-default rule again; on R15 that
-route converged in 58 min, and the patch's report, GDS and the top's
-sign-off on it did not finish, so R15's top has no verdict yet (record
-"Closure: R4 and later", sections "R15" to "R15's patch again"). The
-kept wires cost two routes of about an hour, against one full route of
-47 min on the same machine; they gave setup margin (+52.3 ps against
-R14's ECO at +5.0 ps).
+R13 is the second build, from R15's global route with `OR_SEED=1
+OR_K=0.05` and its detailed route at 6 threads: its routed database
+differs from R15's by md5. Its ECO, patch, trim and sign-off were
+running when this was written, so R13 has no verdict yet, and release
+1.1 is not made: it waits for R13 (record "Closure: R4 and later",
+section "R13, fourth start").
 
 ## Targets and results
 
@@ -110,14 +80,14 @@ same footprint and changes no wire. R9 is the release: `make signoff` of
 commit bffa534 from an empty `build/` folder. It gave every figure of
 R6 and R8 again, unchanged. R11 is the top built again on the previous
 machine from R7's placement with the flow of commit 470093b (record
-"Closure: R4 and later", R11); the partition is R6's. This commit's flow
-differs from 470093b in the ECO's leaf step, the partition's hand-off
-views, the placement's region step, the ECO's kept wires and the patch's
-route of the ruled nets, which no signed-off top has used yet (R14 and
-R15, not finished). The
-top's rows give R11, and release 1.0's figures stand in the record
-"Release 1.0". R12's partition, built again on a new machine, signed off
-with every figure of R6.
+"Closure: R4 and later", R11); the partition is R6's. R15 is this
+commit's flow built on the present machine: `make NUM_CORES=8 top-grt`
+from an empty `build/` folder in a fresh clone, the rest from the global
+route, the top's ECO at commit 1e64953, its patch at e396d95 and its trim
+at 32d6642 (record "Closure: R4 and later", sections "R15" to "R15
+trimmed"). The top's rows give R15 after the trim, and release 1.0's
+figures stand in the record "Release 1.0". R12's and R15's partitions,
+built again on new machines, signed off with every figure of R6.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -128,48 +98,47 @@ with every figure of R6.
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `make bench` |
 | mutants, partition (all / control) | 26 of 30 / 14 of 20 | 27 / 19 | R6 sign-off |
 | core clock, partition | 1176 ps at SS, 5% OCV | setup +15.1 ps, hold +2.6 ps | R6 sign-off, R12 sign-off equal |
-| core clock, top | 1176 ps at SS, 5% OCV | setup +48.2 ps, hold +8.2 ps at FF | R11 sign-off |
+| core clock, top | 1176 ps at SS, 5% OCV | setup +52.6 ps, hold +8.0 ps at FF | R15 sign-off |
 | static IR drop, partition | 1.0% | 0.72% | R6 sign-off |
-| static IR drop, top | 1.5% | 1.36% VDD, 1.04% VSS | R11 sign-off |
+| static IR drop, top | 1.5% | 1.36% VDD, 1.04% VSS | R15 sign-off |
 | die area, partition | at most 12,700 um2 | 12,254 um2 | R6 sign-off |
-| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R11 sign-off |
+| die area, top | at most 105,700 um2 | 102,458 um2 (455.0 x 225.2 um) | R15 sign-off |
 | utilization, partition | 54%, at most 60% routed | 53.75% at the floorplan, 56.87% routed | R4, `make measure-layout-bank` |
-| utilization, top | 52%, at most 58% routed | 51.99% at the floorplan, 53.10% routed | R6 floorplan, R11 `make measure` |
-| channels between partitions | at most 12 um | 4.07 um | R11 `make measure` |
-| SLVT share | at most 35% at each level | 16.8% partition, 2.3% top | R11 `make measure` |
+| utilization, top | 52%, at most 58% routed | 51.99% at the floorplan, 53.12% routed | R6 floorplan, R15 `make measure` |
+| channels between partitions | at most 12 um | 4.07 um | R15 `make measure` |
+| SLVT share | at most 35% at each level | 16.8% partition, 2.1% top | R15 `make measure` |
 | cells, partition | 40,000 locked; planned about 20,000 | 22,867 synthesized (20,481 logic cells), 26,123 placed | R6 sign-off |
-| cells, top's own logic | planned about 18,000 | 20,421 synthesized (18,668 logic cells), 30,897 placed | R11 sign-off |
-| cells, all levels | planned about 98,000 | 100,592 logic cells (top and four partitions) | R11 sign-off |
-| power, workload at 850 MHz | recorded | partition 27.7 mW, top with partitions 126.9 mW | R6 sign-off (partition), R11 sign-off (top) |
-| DRC, LVS, routing | clean | clean at both levels | R6 sign-off (partition), R11 sign-off (top) |
-| slew, top | 320 ps | worst 296.3 ps at SS, 279.2 ps at FF | R11 sign-off |
-| flat insertion and skew | 595 ps, 100 ps | 529.3 ps and 97.8 ps at SS; 365.2 ps and 82.6 ps at FF | R11, `make measure` |
-| flat timing, both levels | no negative slack | func setup +25.3 ps at SS, hold +2.6 ps at FF; shift passes | R11, `make measure` |
-| scan shift through every chain | every chain | 24 chains, 22,062 flops pass | R11, `make scan-flush-top` |
+| cells, top's own logic | planned about 18,000 | 20,421 synthesized (18,668 logic cells), 30,984 placed | R15 sign-off |
+| cells, all levels | planned about 98,000 | 100,592 logic cells (top and four partitions) | R15 sign-off |
+| power, workload at 850 MHz | recorded | partition 27.7 mW, top with partitions 126.9 mW | R6 sign-off (partition), R15 sign-off (top) |
+| DRC, LVS, routing | clean | clean at both levels | R6 sign-off (partition), R15 sign-off (top) |
+| slew, top | 320 ps | worst 290.6 ps at SS, 270.8 ps at FF | R15 sign-off |
+| flat insertion and skew | 595 ps, 100 ps | 535.7 ps and 87.4 ps at SS; 371.3 ps and 76.5 ps at FF | R15, `make measure` |
+| flat timing, both levels | no negative slack | func setup +25.3 ps at SS, hold +2.6 ps at FF; shift passes | R15, `make measure` |
+| scan shift through every chain | every chain | 24 chains, 22,062 flops pass | R15, `make scan-flush-top` |
 
 Design targets for release 1.1, beside the unchanged limits, chosen to
 cover the variation that a rebuild on a second machine showed:
 
-| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, first top sign-off |
-|---|---|---|---|---|---|---|
-| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.3 ps |
-| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +6.4 ps |
-| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps |
-| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps |
-| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 532.9 ps |
-| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.8 ps, missed |
+| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, patch | R15, trim |
+|---|---|---|---|---|---|---|---|
+| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.6 ps | +52.6 ps |
+| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +4.9 ps, missed | +8.0 ps |
+| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps | 290.6 ps |
+| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps | 56.8 ps |
+| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 535.7 ps | 535.7 ps |
+| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.9 ps, missed | 87.4 ps |
 
-R15's first top sign-off failed its routing check (three M6 spacing
-errors beside the kept trunk wire), so its figures are not signed off;
-they come from the same run's passing slack, electrical and clocks
-checks, and from `make measure` on its netlists and parasitics. R15's
-flat skew misses its target by 0.8 ps; its earliest flop is again
-partition 1's reset register.
-
-R11's flat skew misses its target: its earliest flop is partition 1's
-reset register, which the ECO's new leaf step moved to a buffer of its
-own fed from its leaf driver's input, so that at SS it now comes 47.6 ps
-before the mean of the top's port registers (R11 sign-off).
+R15's columns are two sign-offs of the same build (`signoff run
+signoff/gyor_vmu.toml`, both SIGNOFF PASS with 29 checks, and `make
+measure` on each): after the patch, which routes the ruled nets again,
+and after the trim, which swaps four cells and changes no wire (record
+"Closure: R4 and later", sections "R15's sign-off on the patch" and
+"The trim"). The trim's run is the one recorded in `runs/signoff.csv`.
+On the patch, the flat skew's earliest flop was partition 1's reset
+register, as on R11, whose far buffer the ECO's leaf step had fed from
+its driver's input on a placement estimate; the trim gives that buffer
+RVT, and the earliest flop is then `u_apb/hit_q[1]` at 448.4 ps.
 
 Figures that rest on the fakeram timing views are estimates, because those
 views are typical-only (they carry a 10% derate); power and drop count the
@@ -236,32 +205,27 @@ unreachable). The plan's section "RTL freeze" gives each.
 `signoff/pending` is empty: on R11, `signoff run` found nothing failing
 under the top's setup and slew rows and asked for their removal.
 
-- Release 1.1 is not made. R15 is the first of its two builds: the
-  partition and the top to its global route by `make NUM_CORES=8
-  top-grt` from an empty `build/` folder in a fresh clone, then `make
-  NUM_CORES=12 signoff` from the global route (12 threads for time; the
-  route is the same at 8 and 12), with the partition's sign-off run
-  beside the top's stages. Its top has not yet signed off with the
-  patch's route of the ruled nets (record "Closure: R4 and later",
-  sections "R15's patch and first sign-off" and "R15's patch again");
-  `make measure` and the top's scan flush passed on the first sign-off's
-  netlists, with flat skew 95.8 ps against its 95 ps target. The second build, R13, from the
-  same global route with `OR_SEED=1 OR_K=0.05` (the thread count alone
-  does not change the route), differs from R15 from its first iteration
-  (11,702 violations against 11,685) and was stopped in its third for
-  want of memory beside R15's patch. `OR_SEED` alone swaps no net (the
-  number of swaps is the nets times `OR_K`, whose default is 0). Two
-  detailed routes of the top do not fit in the machine's 47 GB.
-- R11's flat skew, 97.8 ps at SS, missed its 95 ps target (limit 100 ps),
-  because of partition 1's reset register on its own clock buffer fed
-  from its leaf driver's input. The leaf step now picks the buffer's
-  source by its estimated arrival; on R12's tree no register of clk is
-  far from its leaf driver, and no routed top has measured the skew
-  since R11.
+- Release 1.1 is not made. Its first build, R15, signed off at both
+  levels with every design target met (after the trim). The second, R13,
+  from the same global route with `OR_SEED=1 OR_K=0.05` (the thread count
+  alone does not change the route; `OR_SEED` alone swaps no net, since
+  the number of swaps is the nets times `OR_K`, whose default is 0), has
+  a routed database that differs from R15's, and had not reached
+  sign-off when this was written. Two detailed routes of the top do not
+  fit in the machine's 47 GB.
+- The flat skew target (95 ps) was missed on R11 (97.8 ps) and on R15
+  before its trim (95.9 ps), both times by partition 1's reset register,
+  which hangs on a net of the clock tree's second level, not on a leaf.
+  The ECO's leaf step compares its buffer's two feeds on a placement
+  estimate and against the one other register of that net; the trim
+  corrects the feed's delay on the routed wires. R15's trimmed top reads
+  87.4 ps; a leaf step that chose on the routed wires, or a tree that
+  keeps registers off its upper levels, would not need the trim.
 - The slew on the nets into the partitions: R8 (release 1.0) had 23 of
   1,540 partition input pins over 320 ps (worst 891 ps) and R11 24 (840
   ps). The hand-off views now carry the limit and the top's ECO and
-  sign-off read it; no routed top has been signed off with it yet. With
+  sign-off read it; R15's top signed off with it (its slew check found no
+  pin over 320 ps). With
   the limit in the views that every top stage reads (R12a), the
   placement moved and the core reset into the eastern `l2_req_valid`
   masks read -151 ps after global routing, so placement, tree and
@@ -279,9 +243,8 @@ under the top's setup and slew rows and asked for their removal.
   attempt), for a cause we did not find, and the router applies a
   non-default rule only to the nets it routes, so the ECO's route put
   wires beside the kept trunk at a default wire's spacing on R15, and
-  the patch routes the ruled nets again; no top with kept wires has
-  signed off yet; the patch's slew step can only swap threshold
-  voltages; the top's ECO
+  the patch routes the ruled nets again (R15 signed off so); the patch's
+  slew step and the trim can only swap threshold voltages; the top's ECO
   repairs setup on global route parasitics, which on R11 read bank 3's
   output `l2_req_valid[3]` at -37.5 ps, where the extraction puts no
   path under +9.1 ps, and stopped repair there, and the
