@@ -396,8 +396,8 @@ PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asa
   $(ASAP7_LEF)/asap7sc7p5t_DFFHQNV2X.lef $(ASAP7_LEF)/fakeram7_128x64.lef $(BANK_ECO_RESULTS)/vmu_bank.lef
 
 .PHONY: picture
-picture: $(TOP_PATCH_RESULTS)/6_final.odb
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_PATCH_RESULTS)/6_final.def \
+picture: $(TOP_TRIM_RESULTS)/6_final.odb
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(TOP_TRIM_RESULTS)/6_final.def \
 	  -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/gyor_vmu_routed.png -rd width=900 -rd height=450 -rd wiring=1
 
 BANK_PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
