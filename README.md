@@ -19,7 +19,7 @@ beside the two TLB macros, and the clock trunk from the southwest corner
 to one driver under each partition. The partition by unit is in
 `doc/images/vmu_bank_units.png` (run R6, `make bank-picture-units`).
 The routed top's own wiring on M4 to M6, without cells, fill and power
-grid, is `doc/images/gyor_vmu_routed.png` (run R8, `make picture`).
+grid, is `doc/images/gyor_vmu_routed.png` (run R15 after its trim, `make picture`).
 
 **Status.** Release 1.0 (tag `v1.0`, commit 9ba72db) is signed off as
 built on the machine that made it: there the release run R9, `make
