@@ -57,7 +57,9 @@ trim (commit 32d6642), gave SIGNOFF PASS with 29 checks and `--record`:
 setup +52.6 ps at SS, hold +8.0 ps at FF, worst slew 290.6 ps, clock
 slew 56.8 ps at TT; `make measure` and `make scan-flush-top` passed,
 with flat insertion 535.7 ps and flat skew 87.4 ps. Every design target
-for release 1.1 is met on R15 (table below).
+for release 1.1 is met on R15 (table below). With `--release`, each
+level gave SIGNOFF PASS (29 checks at the partition, 30 at the top), and
+`make views` wrote the hand-off views with every check passing.
 
 R13 is the second build, from R15's global route with `OR_SEED=1
 OR_K=0.05` and its detailed route at 6 threads: its routed database
