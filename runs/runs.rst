@@ -85,11 +85,14 @@ R15  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
 R15  gyor_vmu ECO       +15.5 ps   0          not read  0        0     not read
 R15  gyor_vmu patch     +52.3 ps   0          +6.3 ps   --       --    not read
 R15  gyor_vmu sign-off  +52.3 ps   0          +6.4 ps   --       3     4,281.7
-R15  gyor_vmu patch 2   +52.6 ps   0          +5.0 ps   --       --    not read
+R15  gyor_vmu patch 2   +52.6 ps   0          +5.0 ps   --       0     not read
 R15  gyor_vmu sign-off  +52.6 ps   0          +4.9 ps   --       clean 4,281.7
 R15  gyor_vmu trim      +52.6 ps   0          +8.3 ps   --       --    not read
 R15  gyor_vmu sign-off  +52.6 ps   0          +8.0 ps   --       clean 4,281.7
 R13  gyor_vmu final     -20.1 ps   -55.2 ps   repaired  0        0     not read
+R13  gyor_vmu ECO       +13.0 ps   0          +8.1 ps   0        0     not read
+R13  gyor_vmu patch     +50.1 ps   0          +8.7 ps   --       0     not read
+R13  gyor_vmu trim      +50.1 ps   0          +8.7 ps   --       --    not read
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.

@@ -63,10 +63,13 @@ level gave SIGNOFF PASS (29 checks at the partition, 30 at the top), and
 
 R13 is the second build, from R15's global route with `OR_SEED=1
 OR_K=0.05` and its detailed route at 6 threads: its routed database
-differs from R15's by md5. Its ECO, patch, trim and sign-off were
-running when this was written, so R13 has no verdict yet, and release
-1.1 is not made: it waits for R13 (record "Closure: R4 and later",
-section "R13, fourth start").
+differs from R15's by md5. Its ECO, patch and trim ran with this flow:
+the trim's final report read +50.1 ps of setup and +8.7 ps of hold, and
+its top's scan flush passed. Its sign-off was running when this was
+written, so R13 has no verdict yet, and release 1.1 is not made: it
+waits for R13's sign-off and own scripts (record "Closure: R4 and
+later", sections "R13, fourth start" and "R13's ECO, patch, trim and
+sign-off").
 
 ## Targets and results
 
@@ -212,8 +215,8 @@ under the top's setup and slew rows and asked for their removal.
   from the same global route with `OR_SEED=1 OR_K=0.05` (the thread count
   alone does not change the route; `OR_SEED` alone swaps no net, since
   the number of swaps is the nets times `OR_K`, whose default is 0), has
-  a routed database that differs from R15's, and had not reached
-  sign-off when this was written. Two detailed routes of the top do not
+  a routed database that differs from R15's; its ECO, patch and trim
+  ran, and its sign-off had not ended when this was written. Two detailed routes of the top do not
   fit in the machine's 47 GB.
 - The flat skew target (95 ps) was missed on R11 (97.8 ps) and on R15
   before its trim (95.9 ps), both times by partition 1's reset register,
