@@ -93,6 +93,7 @@ R13  gyor_vmu final     -20.1 ps   -55.2 ps   repaired  0        0     not read
 R13  gyor_vmu ECO       +13.0 ps   0          +8.1 ps   0        0     not read
 R13  gyor_vmu patch     +50.1 ps   0          +8.7 ps   --       0     not read
 R13  gyor_vmu trim      +50.1 ps   0          +8.7 ps   --       --    not read
+R13  gyor_vmu sign-off  +50.1 ps   0          +8.6 ps   --       clean 4,285.1
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -135,6 +136,8 @@ passed with hold 0.1 ps under its design target; the trim (commit
 32d6642) then swapped four cells, and its sign-off passed with every
 design target met. R13 is the second build of the top from R15's global
 route, with ``OR_SEED=1 OR_K=0.05`` and the detailed route at 6 threads,
-whose routed database differs from R15's. R4's sign-off row
+whose routed database differs from R15's; its sign-off failed only its
+``levels`` check, since its build folder has no sign-off run of the
+partition that it copied from R15. R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.

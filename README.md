@@ -63,13 +63,17 @@ level gave SIGNOFF PASS (29 checks at the partition, 30 at the top), and
 
 R13 is the second build, from R15's global route with `OR_SEED=1
 OR_K=0.05` and its detailed route at 6 threads: its routed database
-differs from R15's by md5. Its ECO, patch and trim ran with this flow:
-the trim's final report read +50.1 ps of setup and +8.7 ps of hold, and
-its top's scan flush passed. Its sign-off was running when this was
-written, so R13 has no verdict yet, and release 1.1 is not made: it
-waits for R13's sign-off and own scripts (record "Closure: R4 and
-later", sections "R13, fourth start" and "R13's ECO, patch, trim and
-sign-off").
+differs from R15's by md5. With this flow's ECO, patch and trim, its
+top's `signoff run` gave SIGNOFF FAIL with 28 checks passed and one
+failed, `levels`: R13's build folder holds R15's partition, copied with
+the global route, but no sign-off run of that partition. Its figures
+meet every design target: setup +50.1 ps at SS, hold +8.6 ps at FF,
+worst slew 291.2 ps, clock slew 55.5 ps at TT; `make measure` (with the
+partition's netlist and parasitics of R15's partition sign-off) and
+`make scan-flush-top` passed, with flat insertion 535.3 ps and flat skew
+87.3 ps. Release 1.1 is not made: it waits for R13's partition sign-off
+and its top's sign-off again (record "Closure: R4 and later", section
+"R13's ECO, patch, trim and sign-off").
 
 ## Targets and results
 
@@ -125,21 +129,23 @@ built again on new machines, signed off with every figure of R6.
 Design targets for release 1.1, beside the unchanged limits, chosen to
 cover the variation that a rebuild on a second machine showed:
 
-| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, patch | R15, trim |
-|---|---|---|---|---|---|---|---|
-| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.6 ps | +52.6 ps |
-| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +4.9 ps, missed | +8.0 ps |
-| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps | 290.6 ps |
-| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps | 56.8 ps |
-| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 535.7 ps | 535.7 ps |
-| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.9 ps, missed | 87.4 ps |
+| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, patch | R15, trim | R13, trim |
+|---|---|---|---|---|---|---|---|---|
+| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.6 ps | +52.6 ps | +50.1 ps |
+| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +4.9 ps, missed | +8.0 ps | +8.6 ps |
+| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps | 290.6 ps | 291.2 ps |
+| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps | 56.8 ps | 55.5 ps |
+| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 535.7 ps | 535.7 ps | 535.3 ps |
+| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.9 ps, missed | 87.4 ps | 87.3 ps |
 
 R15's columns are two sign-offs of the same build (`signoff run
 signoff/gyor_vmu.toml`, both SIGNOFF PASS with 29 checks, and `make
 measure` on each): after the patch, which routes the ruled nets again,
 and after the trim, which swaps four cells and changes no wire (record
 "Closure: R4 and later", sections "R15's sign-off on the patch" and
-"The trim"). The trim's run is the one recorded in `runs/signoff.csv`.
+"The trim"). The trim's run is the one recorded in `runs/signoff.csv`. R13's
+column is its top's `signoff run` (SIGNOFF FAIL on `levels` only, above)
+and `make measure`.
 On the patch, the flat skew's earliest flop was partition 1's reset
 register, as on R11, whose far buffer the ECO's leaf step had fed from
 its driver's input on a placement estimate; the trim gives that buffer
@@ -215,8 +221,9 @@ under the top's setup and slew rows and asked for their removal.
   from the same global route with `OR_SEED=1 OR_K=0.05` (the thread count
   alone does not change the route; `OR_SEED` alone swaps no net, since
   the number of swaps is the nets times `OR_K`, whose default is 0), has
-  a routed database that differs from R15's; its ECO, patch and trim
-  ran, and its sign-off had not ended when this was written. Two detailed routes of the top do not
+  a routed database that differs from R15's; its top's sign-off failed
+  only `levels`, for want of a partition sign-off in its build folder,
+  and its figures meet every design target. Two detailed routes of the top do not
   fit in the machine's 47 GB.
 - The flat skew target (95 ps) was missed on R11 (97.8 ps) and on R15
   before its trim (95.9 ps), both times by partition 1's reset register,
