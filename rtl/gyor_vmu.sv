@@ -574,9 +574,10 @@ module gyor_vmu
   assign scan_out[SCAN_CHAINS-1:BANKS*BANK_SCAN_CHAINS] = '0;
 
   // CHECKS
-  // The banks read only the low bits of a response id, so a far end that
-  // answers an id that no bank sent is caught here. The checks start after
-  // the first reset, because the state is random before it.
+  // A bank reads only the low BUFFER_ID_BITS bits of a response id, and the
+  // far end may return anything in the bits above them. A response whose read
+  // bits name no line buffer is caught here. The checks start after the first
+  // reset, because the state is random before it.
   /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
@@ -591,7 +592,7 @@ module gyor_vmu
     if (core_rst_n && reset_seen) begin
       for (int k = 0; k < BANKS; k++) begin
         if (l2_rsp_valid[k]) begin
-          assert (l2_rsp_id[k*L2_ID_BITS +: L2_ID_BITS] < L2_ID_BITS'(LINE_BUFFERS));
+          assert (32'(l2_rsp_id[k*L2_ID_BITS +: BUFFER_ID_BITS]) < LINE_BUFFERS);
         end
       end
     end
