@@ -68,5 +68,9 @@ figure = "bench_conflict_free_elements_per_kcycle"
 min = 4000
 
 [[goal]]
+figure = "bench_conflict_free_store_elements_per_kcycle"
+min = 4000
+
+[[goal]]
 figure = "die_area_um2"
 max = 105700
