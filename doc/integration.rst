@@ -319,7 +319,9 @@ reset       minimum length                   what it clears
   top placed beside each of them, so they enter and leave reset one edge
   after the top's flops.
 * ``presetn`` alone clears CTRL and leaves the core's traffic running.
-  ``rst_n`` alone leaves CTRL unchanged, and APB accesses continue.
+  ``rst_n`` alone leaves CTRL unchanged, and APB accesses continue. The
+  Gyor-VMU interface gives what each reset does to a counter read and to a
+  flush, and which writes of TLB_INV or FLUSH ``presetn`` can lose.
 * ``scan_en`` and ``test_mode`` must be low through both resets in
   functional operation.
 

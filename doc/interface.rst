@@ -19,6 +19,10 @@ Conventions
   ``rf_valid`` bit is high in cycle k.
 * Lane i of a 256-bit bus is bits ``[64*i +: 64]``. Bank k of an ``l2_``
   bus of width W per bank is bits ``[W*k +: W]``.
+* Memory is little-endian. Byte k of an element is at its address plus k
+  and in bits ``[8*k +: 8]`` of its lane. Byte j of a line is in bits
+  ``[8*j +: 8]`` of the first L2 beat for j below 32, and in bits
+  ``[8*(j-32) +: 8]`` of the second beat otherwise.
 * Sizes are in bytes: ``seq_size`` 0, 1, 2 and 3 give 1, 2, 4 and 8 bytes.
 
 Ports
@@ -150,20 +154,24 @@ element faults when:
 * it is a load to a page without read permission, or a store to a page
   without write permission.
 
-A faulting element reads and writes nothing. Load or store, it returns on
-its lane with ``rf_fault`` set and ``rf_data`` zero, in the cycle in which
-it would have returned as a hit. A return with ``rf_fault`` set reports the
-fault for its tag and lane and writes no register, so the register file
-takes it as a fault report only. A store element that has returned
-without ``rf_fault`` can no longer fault. Translations, faults included, are held in
-the TLBs until an invalidate or a core reset.
+A misaligned element is not translated and starts no refill or walk of its
+own. A faulting element reads and writes nothing. Load or store, it returns
+on its lane with ``rf_fault`` set and ``rf_data`` zero, in the cycle in
+which it would have returned as a hit. A return with ``rf_fault`` set
+reports the fault for its tag and lane and writes no register, so the
+register file takes it as a fault report only. A store element that has
+returned without ``rf_fault`` can no longer fault. Translations, faults
+included, are held in the TLBs until an invalidate or a core reset.
 
 The micro-TLB fills invalid entries first and then replaces in first-in,
 first-out order, so up to 16 pages used since the last invalidate all stay
-in it. A micro-TLB miss looks up the TLB (set VPN[6:0], two ways) and walks
-only when that misses. The TLB fills an invalid way of the set first, and
-otherwise the way that the set's victim bit names. After each fill the bit
-names the other way from the one just filled. A walk's result fills both TLBs.
+in it. A beat's missing pages are refilled one at a time, lowest lane
+first. A refill can replace a page that another lane of the same beat hit,
+and that page is then refilled too. A micro-TLB miss looks up the TLB (set
+VPN[6:0], two ways) and walks only when that misses. The TLB fills an
+invalid way of the set first, and otherwise the way that the set's victim
+bit names. After each fill the bit names the other way from the one just
+filled. A walk's result fills both TLBs.
 
 Returns
 ~~~~~~~
@@ -181,15 +189,19 @@ buffer with no earlier element to that line still waiting. Let the bank of
 an element be PA[7:6], equal to VA[7:6], and let n be the largest number of
 active elements of a beat in one bank (1 to 4).
 
-* Element i of a load beat accepted in cycle 0, whose elements all hit,
-  returns in cycle ``8 + r``, where r is the number of active elements in
-  lanes below i with the same bank. The beat's last element returns in
-  cycle ``7 + n``, at most 11.
+* Element i of a load beat accepted in cycle 0, whose elements all hit or
+  fault, returns in cycle ``8 + r``, where r is the number of active
+  elements in lanes below i with the same bank. The beat's last element
+  returns in cycle ``7 + n``, at most 11.
 * This holds for every such beat that is not queued behind a translation
   miss, whatever misses other beats have.
 * A faulting element counts in n and r like any other, and returns in
   cycle ``8 + r`` whenever the pages of its beat are in the micro-TLB, even
   if other elements of the beat miss in the buffer.
+* A store that hits waits only when its bank's write buffer is full, and
+  later loads to its line miss while it waits. The buffer can be full only
+  while the bank has a fill, a victim read, a replay or the flush walk, or
+  when the store's beat has a faulting element.
 * A beat with no active element is accepted and returns nothing.
 * A load element that misses returns later, in a cycle that the unit
   chooses. The latency of a miss is not bounded by this interface, but
@@ -211,7 +223,7 @@ are also accepted every cycle. ``seq_ready`` may also be low:
   behind it have issued,
 * for single cycles that a bank needs for fills, evictions, replays of
   missed elements and write-buffer drains,
-* while a bank's miss queue is nearly full.
+* while a bank's miss queue holds 5 or more of its 14 entries.
 
 The sequencer may hold ``seq_valid`` high with changing contents while
 ``seq_ready`` is low. A beat is taken only in a cycle with both high.
@@ -242,12 +254,16 @@ a replayed element beside a new hit              the replay uses a slot that no 
 a load to a line that misses in another lane of  each element returns once with the data of its own
 the same beat                                    address
 TLB invalidate during traffic                    beats that issue after the invalidate reaches the core
-                                                 domain use new translations; earlier ones may use old
-                                                 ones; a walk outstanding at the invalidate refills nothing
+                                                 domain use new translations and earlier ones may use old
+                                                 ones, the elements of a beat issuing when it arrives may
+                                                 mix the two, and a walk outstanding at the invalidate
+                                                 refills nothing
 buffer flush during traffic                      every line that is dirty when the flush reaches its set is
                                                  written to L2; lines loaded after that point may stay;
                                                  data is never lost or reordered
-APB counter read during a core reset             completes, with the last snapshot taken before the reset
+APB counter read during a core reset             completes, with the last snapshot taken before the reset,
+                                                 or with a new snapshot of the counts since the reset if
+                                                 the reset ends before the read reaches the core domain
 ================================================ ===========================================================
 
 The replacement policy within a set is the implementation's. A set holds
@@ -267,6 +283,8 @@ high.
   address: the first carries bytes 0 to 31 of the line, the second bytes 32
   to 63. Other beats of the same bank may not come between them. A write
   has no response.
+* Apart from the two beats of a write, beats of different line buffers may
+  go in any order.
 * A read's response is two beats with the request's id, bytes 0 to 31
   first, with ``l2_rsp_last`` high on the second. Beats of responses with
   different ids may interleave. Responses are never refused.
@@ -292,8 +310,9 @@ Registers
 ---------
 
 APB addresses are byte offsets. Accesses complete with ``apb_pready`` high.
-Writes and reads of control registers take no wait state. Counter reads
-wait for a handshake with the core clock domain.
+Every access completes without a wait state, except a counter read and an
+access just after ``presetn`` (below). A counter read waits for a handshake
+with the core clock domain.
 
 ======== ============== ====== ==========================================================
 offset   name           access description
@@ -318,7 +337,9 @@ offset   name           access description
   and a faulting element is counted by none of them. Each counter read takes
   a new snapshot of all three counters.
 * FLUSH_BUSY is 1 from the write of FLUSH until every bank has written back
-  and invalidated every line. A core reset ends the flush.
+  and invalidated every line. A core reset ends the flush. ``presetn``
+  clears FLUSH_BUSY, but a flush then running goes on unreported, so FLUSH
+  must be written again to wait for a flushed buffer.
 * TLB_INV empties the micro-TLB and the TLB.
 * A FLUSH written while FLUSH_BUSY is 1 is ignored.
 * Offsets that are not a multiple of 4 count as unmapped.
@@ -350,10 +371,12 @@ presetn     6 ``pclk`` cycles and 6 ``clk``  CTRL, the APB handshake on both sid
   one edge later. In test mode the whole unit is in reset while ``rst_n``
   is low, and ``seq_ready`` rises no later than the second edge.
 * ``rst_n`` alone leaves CTRL unchanged. APB accesses continue during it.
-  A counter read completes with the snapshot taken before the reset, and a
-  FLUSH written during it completes at once.
+  A counter read completes as the Ordering table gives. A FLUSH written
+  during it completes at once, and FLUSH_BUSY reads 0 from the third
+  ``pclk`` edge after the write.
 * ``presetn`` alone clears CTRL. The core sees COUNT_EN fall within three
   ``clk`` cycles after the clear, and keeps its traffic. A counter read that
-  was in progress is abandoned.
+  was in progress is abandoned. A TLB_INV or FLUSH written later than one
+  ``pclk`` cycle before ``presetn`` falls may be lost.
 * ``scan_en`` and ``test_mode`` must be low through both resets in
   functional operation.
