@@ -346,8 +346,8 @@ chip bump map coarser than this needs a new drop analysis.
 level               power        energy     static drop    limit   run
 =================== ============ ========== ============== ======= ======
 partition           27.7 mW      658.2 nJ   0.72%          1.0%    R6
-top with its four   126.9 mW     3,011.6 nJ 1.36% VDD,     1.5%    R8
-partitions                                  1.04% VSS
+top with partitions 126.9 mW     3,011.6 nJ 1.36% VDD,     1.5%    R8
+                                            1.04% VSS
 =================== ============ ========== ============== ======= ======
 
 Power and energy are those of the bench's sustained workload, 23,731 ns

@@ -241,8 +241,8 @@ case                                             outcome
 two lanes of one store beat on one word          both are written, the higher lane last; bytes that only
                                                  the lower lane wrote keep its data
 two lanes of one load beat on one word           both return the same data
-a load after a store to the same bytes, at any   the load returns the store's data
-distance, hit or miss
+a load after a store to the same bytes           the load returns the store's data, at any distance, hit
+                                                 or miss
 a store to a line that is being filled           the store is queued behind the fill and the elements
                                                  before it, and is written after them
 a store or load to a line that is being evicted  the eviction carries every earlier store to that line;
@@ -251,8 +251,8 @@ a store or load to a line that is being evicted  the eviction carries every earl
 an access to a line with elements still queued   queued behind them, even after the fill is written
 a replayed element beside a new hit              the replay uses a slot that no new element uses; the
                                                  hit's timing is unchanged
-a load to a line that misses in another lane of  each element returns once with the data of its own
-the same beat                                    address
+a load to a line that misses in another lane     each element of the beat returns once with the data of
+                                                 its own address
 TLB invalidate during traffic                    beats that issue after the invalidate reaches the core
                                                  domain use new translations and earlier ones may use old
                                                  ones, the elements of a beat issuing when it arrives may
