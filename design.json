@@ -64,7 +64,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency+wbuf +seed=2",
+      "+test=latency+wbuf+store_rate +seed=2",
       "+test=miss +seed=3",
       "+test=tlb +seed=4",
       "+test=review2+queue+tail +seed=12",

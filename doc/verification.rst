@@ -11,6 +11,13 @@ spacing of accepted beats (Acceptance), the counters, and the contents of L2
 after a final flush. The models check their own side of each protocol: credits,
 write beat pairs, read ids, walker handshakes and APB responses.
 
+The L2 model fails a request whose id names no line buffer. Its responses carry
+the request's id in the low ``BUFFER_ID_BITS`` bits of ``l2_rsp_id``, and the
+bits above them are drawn at random for every beat, which the interface allows
+because a bank does not read them. The L2 responder of ``tb/fourstate_tb.sv``
+does the same. It runs on the netlist that Yosys elaborates, which keeps no
+package, so it takes both widths from the design's nets.
+
 The partition is tested where it stands, as ``dut.u_bank0``, by the same runs.
 The partition's configuration lists them in its own bench section. Two more
 pieces sit beside the sign-off bench: checks of the partitions' line state and
@@ -33,9 +40,9 @@ run                                 what it checks
 ``workload``, seed 1                1100 conflict-free hit beats back to back (throughput figure), then a mix
                                     of loads, stores, misses, faults and misaligned elements with counter
                                     reads and a TLB invalidate; hit latency figure
-``latency+wbuf``, seed 2            acceptance spacing for every n, store-to-load forwarding at distances 1 to
+``latency+wbuf+store_rate``, seed 2 acceptance spacing for every n, store-to-load forwarding at distances 1 to
                                     6 for every size, same-bank store beats, 64-bit stores every cycle; then
-                                    the write-buffer hold (see below)
+                                    the write-buffer hold and the store throughput (see below)
 ``miss``, seed 3                    stores and loads to a line while its fill returns, dirty evictions under
                                     a full-rate hit stream
 ``tlb``, seed 4                     page and permission faults, an invalidate while a walk is out, replacement
@@ -100,11 +107,18 @@ store passes a faulting page       ``review6`` seed 12                       cas
 first write after ``presetn`` lost ``count_en`` seed 7                       COUNT_EN after ``presetn``
 counters saturate                  register bench ``wrap``                   wrap
 COUNT_EN four cycles late          register bench ``count_en``               COUNT_EN timing
+old check of ``l2_rsp_id``         ``miss`` seed 3                           the top's assertion stops the run
 ================================== ========================================= ===================================
 
 A faulty run is given ``+verilator+error+limit+1000``, so that it goes on past
 the assertions in the RTL and the bench's own message is printed. A good run
 must end in BENCH PASS with no error at all.
+
+The old check of ``l2_rsp_id`` is the top's assertion in the form that compared
+all three bits of each response id with ``LINE_BUFFERS``. It is built on its own
+copy of ``rtl/gyor_vmu.sv`` and run with no error limit. The run must exit with
+an error, the log must name a failed assertion on that line of the copy, and no
+BENCH line may be printed, so the assertion alone stopped it.
 
 With ``rst_n`` held 3 cycles, the reset length check is the only failure: the
 transfer outputs are low from the third edge, ``seq_ready`` rises in time and no
@@ -206,6 +220,35 @@ interface. The reference treats every element to a warm line as a hit, and
 has miss work. The cases that the plan leaves open (a beat with a faulting
 element, a bank with fills or replays) are not tested, because the bench would
 flag returns that the interface allows.
+
+Store throughput
+~~~~~~~~~~~~~~~~
+
+``store_rate`` warms four pages (256 lines, every set of every bank) and then
+sends store hits back to back, 1000 beats for each pattern below. Each rate is
+the number of elements accepted in the 1000 cycles from the first acceptance,
+in the same way as the load figure. The strided beats have stride 64 and mask
+``4'hf``, so their four elements fall in four banks. The indexed beats carry two
+elements in two different banks. The lowest strided rate of sizes 0 to 2 is
+printed as ``FIGURE conflict_free_store_elements_per_kcycle``, which sign-off
+compares with its goal of 4000, and the others are printed as plain lines.
+A low rate is not a failure of the run. The reference checks the acceptance
+spacing of every beat as in the other runs. Every word of the four pages is
+then loaded at hit timing, and L2 is compared with the reference after the
+final flush.
+
+================ ======================= =========================
+beats            size                    elements per 1000 cycles
+================ ======================= =========================
+strided, n = 1   1, 2 and 4 bytes        2000
+strided, n = 1   8 bytes                 4000
+indexed, n = 1   1, 2 and 4 bytes        1000
+================ ======================= =========================
+
+A narrow store beat owes 2n issue cycles (``rtl/vmu_request.sv``), so a
+conflict-free beat of narrow stores is taken every second cycle and the
+figure is 2000, half of the goal. A 64-bit store beat owes n cycles and is
+taken every cycle.
 
 Why 14 entries
 ~~~~~~~~~~~~~~
@@ -359,4 +402,3 @@ Open items
   ``latency`` seed 2. Causes we found are the models writing what the monitor
   reads at the same edge, ``{$urandom, $urandom}``, whose C++ leaves the order
   open, and tests that draw twice in one expression.
-* ``fourstate_tb.sv`` was not run here.

@@ -124,6 +124,28 @@ expect broken "both follow entry" +test=random +seed=11 +fork
 expect broken "has not returned" +test=review6 +seed=12 +store_fault
 expect broken "COUNT_EN written first after presetn" +test=count_en +seed=7 +first_write
 
+# OLD CHECK OF L2_RSP_ID
+# The top's assertion as it stood before it was narrowed to the bits that a
+# bank reads. The L2 model draws the unread bits at random, so this copy must
+# stop the first run with a failed assertion on that line. The run is given no
+# error limit, so the first failure ends it.
+rtl=("${pristine[@]}")
+old="$out/old_id_check/gyor_vmu.sv"
+mkdir -p "$out/old_id_check"
+perl -pe "s/assert \(32'\(l2_rsp_id\[k\*L2_ID_BITS \+: BUFFER_ID_BITS\]\) < LINE_BUFFERS\);/assert (l2_rsp_id[k*L2_ID_BITS +: L2_ID_BITS] < L2_ID_BITS'(LINE_BUFFERS));/" \
+  rtl/gyor_vmu.sv > "$old"
+line=$(grep -n "L2_ID_BITS'(LINE_BUFFERS)" "$old" | cut -d: -f1 || true)
+[ -n "$line" ] || { echo "FAIL: the check of l2_rsp_id in rtl/gyor_vmu.sv was not found"; exit 1; }
+rtl=("${rtl[@]/#rtl\/gyor_vmu.sv/$old}")
+build old_id tb/vmu_ref_pkg.sv
+if "$out/old_id/bench" +test=miss +seed=3 +period_ns=1.176 > "$out/old_id.run.log" 2>&1; then
+  echo "FAIL: +test=miss +seed=3 on the old check of l2_rsp_id ran to its end"; exit 1
+fi
+grep -q "%Error: gyor_vmu.sv:$line: Assertion failed" "$out/old_id.run.log" && grep -q "%Error: $old:$line: Verilog \$stop" "$out/old_id.run.log" \
+  || { echo "FAIL: +test=miss +seed=3 on the old check of l2_rsp_id did not stop at $old:$line"; exit 1; }
+! grep -q "^BENCH" "$out/old_id.run.log" || { echo "FAIL: +test=miss +seed=3 on the old check of l2_rsp_id printed a BENCH line"; exit 1; }
+echo "ok: +test=miss +seed=3 (old check of l2_rsp_id, assertion failed at line $line)"
+
 # REGISTER BENCH
 # Counter wrap and COUNT_EN timing need the counters preset and the CTRL flop
 # watched, so they run on vmu_apb alone, on the RTL and on the faulty copy.

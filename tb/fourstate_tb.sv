@@ -78,6 +78,11 @@ module fourstate_tb;
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr)
   );
 
+  // The Icarus run reads the netlist that Yosys elaborates, which keeps no
+  // package, so the id widths are taken from the design's own nets.
+  localparam integer ID_BITS = $bits(dut.l2_rsp_id) / 4;
+  localparam integer READ_ID_BITS = $bits(dut.bank_l2_id) / 4;   // id bits that a bank reads
+
   // CHECKS
   task report(input [8*40-1:0] what);
     begin
@@ -103,7 +108,7 @@ module fourstate_tb;
       if (^ptw_req_valid === 1'bx) report("ptw_req_valid");
       for (lane = 0; lane < 4; lane = lane + 1) begin
         if (rf_valid[lane] === 1'b1 && ^{rf_tag[5*lane +: 5], rf_fault[lane]} === 1'bx) report("rf_tag or rf_fault");
-        if (l2_req_valid[lane] === 1'b1 && ^{l2_req_write[lane], l2_req_id[3*lane +: 3], l2_req_addr[34*lane +: 34]} === 1'bx)
+        if (l2_req_valid[lane] === 1'b1 && ^{l2_req_write[lane], l2_req_id[ID_BITS*lane +: ID_BITS], l2_req_addr[34*lane +: 34]} === 1'bx)
           report("l2_req_write, id or addr");
       end
       if (ptw_req_valid === 1'b1 && ^ptw_req_vpn === 1'bx) report("ptw_req_vpn");
@@ -154,7 +159,9 @@ module fourstate_tb;
   // L2 LINKS
   // A credit returns in the cycle after each beat. Reads are answered in order,
   // twelve cycles after the request, with data made from the line address.
-  reg [2:0] read_id [0:3][0:7];
+  // The id bits above those that a bank reads are random in every beat.
+  reg [ID_BITS-1:0] read_id [0:3][0:7];
+  reg [ID_BITS-1:0] beat_id;
   reg [33:0] read_addr [0:3][0:7];
   integer read_due [0:3][0:7];
   integer read_head [0:3];
@@ -183,7 +190,7 @@ module fourstate_tb;
         if (l2_req_valid[bank] === 1'b1) begin
           l2_req_credit[bank] <= 1;
           if (l2_req_write[bank] === 1'b0) begin
-            read_id[bank][read_tail[bank] % 8] = l2_req_id[3*bank +: 3];
+            read_id[bank][read_tail[bank] % 8] = l2_req_id[ID_BITS*bank +: ID_BITS];
             read_addr[bank][read_tail[bank] % 8] = l2_req_addr[34*bank +: 34];
             read_due[bank][read_tail[bank] % 8] = cycle + 12;
             read_tail[bank] = read_tail[bank] + 1;
@@ -191,7 +198,9 @@ module fourstate_tb;
         end
         if (read_head[bank] != read_tail[bank] && read_due[bank][read_head[bank] % 8] <= cycle) begin
           l2_rsp_valid[bank] <= 1;
-          l2_rsp_id[3*bank +: 3] <= read_id[bank][read_head[bank] % 8];
+          beat_id = $random;
+          beat_id[READ_ID_BITS-1:0] = read_id[bank][read_head[bank] % 8][READ_ID_BITS-1:0];
+          l2_rsp_id[ID_BITS*bank +: ID_BITS] <= beat_id;
           l2_rsp_data[256*bank +: 256] <= {8{read_addr[bank][read_head[bank] % 8][31:0] ^ {31'h0, second[bank]}}};
           l2_rsp_last[bank] <= second[bank];
           if (second[bank]) begin

@@ -26,12 +26,12 @@ module gyor_vmu_tb;
   logic [255:0] rf_data;
   logic [3:0] l2_req_valid;
   logic [3:0] l2_req_write;
-  logic [11:0] l2_req_id;
+  logic [BANKS*L2_ID_BITS-1:0] l2_req_id;
   logic [135:0] l2_req_addr;
   logic [1023:0] l2_req_data;
   logic [3:0] l2_req_credit;
   logic [3:0] l2_rsp_valid;
-  logic [11:0] l2_rsp_id;
+  logic [BANKS*L2_ID_BITS-1:0] l2_rsp_id;
   logic [3:0] l2_rsp_last;
   logic [1023:0] l2_rsp_data;
   logic ptw_req_valid;
@@ -132,12 +132,12 @@ module gyor_vmu_tb;
       .rst_n(rst_n),
       .req_valid(l2_req_valid[k]),
       .req_write(l2_req_write[k]),
-      .req_id(l2_req_id[3*k +: 3]),
+      .req_id(l2_req_id[L2_ID_BITS*k +: L2_ID_BITS]),
       .req_addr(l2_req_addr[34*k +: 34]),
       .req_data(l2_req_data[256*k +: 256]),
       .req_credit(model_credit[k]),
       .rsp_valid(model_rsp_valid[k]),
-      .rsp_id(l2_rsp_id[3*k +: 3]),
+      .rsp_id(l2_rsp_id[L2_ID_BITS*k +: L2_ID_BITS]),
       .rsp_last(l2_rsp_last[k]),
       .rsp_data(l2_rsp_data[256*k +: 256])
     );
@@ -2735,6 +2735,111 @@ module gyor_vmu_tb;
     check_counters_now("wbuf");
   endtask
 
+  // STORE THROUGHPUT
+  // Conflict-free store hits back to back. Each rate is the number of elements
+  // accepted in the 1000 cycles from the first acceptance, as for the load
+  // figure. A low rate is printed and not failed, because the figure is judged
+  // against its goal by sign-off.
+  function automatic beat_t strided_store(int size);
+    int page = urange(0, 3);
+    int quad = urange(0, 15);
+    int word = urange(0, 7);
+    return spread_beat(1, page, quad, word, size);
+  endfunction
+
+  // an aligned element address in a warm line of the bank
+  function automatic logic [38:0] store_word(int bank, int size);
+    int page = urange(0, 3);
+    int quad = urange(0, 15);
+    int offset = urange(0, 63) & ~((1 << size) - 1);
+    return line_va(page, 4 * quad + bank) + 39'(offset);
+  endfunction
+
+  // two elements of an indexed store, in two banks
+  function automatic beat_t indexed_store(int size);
+    logic [38:0] lanes [4];
+    int first = urange(0, 3);
+    int second = (first + urange(1, 3)) % 4;
+    lanes[0] = store_word(first, size);
+    lanes[1] = store_word(second, size);
+    lanes[2] = '0;
+    lanes[3] = '0;
+    return indexed_beat(1, size, page_va(0), lanes, 4'b0011);
+  endfunction
+
+  task automatic store_rate(int size, bit indexed, output int rate);
+    beat_t beats [$];
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 1000; k++) begin
+      beats.push_back(indexed ? indexed_store(size) : strided_store(size));
+    end
+    accept_cycle.delete();
+    record_accepts = 1;
+    /*verilator unroll_disable*/
+    foreach (beats[k]) begin
+      push(beats[k]);
+    end
+    drain();
+    record_accepts = 0;
+    rate = 0;
+    if (accept_cycle.size() != beats.size()) begin
+      fail($sformatf("store rate: %0d of %0d beats were taken", accept_cycle.size(), beats.size()));
+      return;
+    end
+    /*verilator unroll_disable*/
+    foreach (accept_cycle[k]) begin
+      if (accept_cycle[k] < accept_cycle[0] + 1000) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+          rate += int'(elem_active(beats[k], i));
+        end
+      end
+    end
+    $display("store rate: size %0d %s %0d elements per 1000 cycles", size, indexed ? "indexed" : "strided", rate);
+    quiesce();
+  endtask
+
+  task automatic test_store_rate();
+    int rate;
+    int narrow_rate = -1;
+    boot();
+    set_count_en(1);
+    hit_first = 0;
+    hit_pages = 4;
+    hit_lines = 64;
+    warm(0, 4, 64);
+
+    // strided, one element in each bank
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 4; size++) begin
+      store_rate(size, 0, rate);
+      if (size < 3 && (narrow_rate < 0 || rate < narrow_rate)) begin
+        narrow_rate = rate;
+      end
+    end
+    $display("FIGURE conflict_free_store_elements_per_kcycle %0d", narrow_rate);
+
+    // indexed, two elements in two banks
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 3; size++) begin
+      store_rate(size, 1, rate);
+    end
+
+    // every word of the four pages read back
+    /*verilator unroll_disable*/
+    for (int page = 0; page < 4; page++) begin
+      /*verilator unroll_disable*/
+      for (int quad = 0; quad < 16; quad++) begin
+        /*verilator unroll_disable*/
+        for (int word = 0; word < 8; word++) begin
+          push(spread_beat(0, page, quad, word));
+        end
+      end
+    end
+    drain();
+    check_counters_now("store rate");
+  endtask
+
   // LAST ENTRY OF A CHAIN
   // A load of a line reaches S4 in the cycle in which the last element of the
   // line's miss-queue chain leaves S5. With a fixed L2 delay, one of the delays
@@ -2903,6 +3008,7 @@ module gyor_vmu_tb;
       "queue": test_queue();
       "testmode": test_testmode();
       "wbuf": test_wbuf();
+      "store_rate": test_store_rate();
       "tail": test_tail();
       "review4": test_review_case(4);
       "review5": test_review_case(5);

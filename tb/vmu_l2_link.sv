@@ -7,37 +7,40 @@ module vmu_l2_link
   input  logic rst_n,
   input  logic req_valid,
   input  logic req_write,
-  input  logic [2:0] req_id,
+  input  logic [vmu_pkg::L2_ID_BITS-1:0] req_id,
   input  logic [33:0] req_addr,
   input  logic [255:0] req_data,
   output logic req_credit,
   output logic rsp_valid,
-  output logic [2:0] rsp_id,
+  output logic [vmu_pkg::L2_ID_BITS-1:0] rsp_id,
   output logic rsp_last,
   output logic [255:0] rsp_data
 );
 
   localparam int CREDITS = vmu_pkg::L2_CREDITS;
   localparam int READS = vmu_pkg::LINE_BUFFERS;
+  localparam int ID_BITS = vmu_pkg::L2_ID_BITS;
+  localparam int READ_ID_BITS = vmu_pkg::BUFFER_ID_BITS;   // id bits that a bank reads
+  localparam int IDS = 1 << ID_BITS;
 
   longint now;
   int credits;                  // credits the bank holds
   longint credit_due [$];
   bit half;
-  logic [2:0] half_id;
+  logic [ID_BITS-1:0] half_id;
   logic [33:0] half_addr;
   logic [255:0] half_data;
-  bit busy [8];
-  line_t read_line [8];
-  logic [33:0] read_addr [8];
-  longint read_due [8];
-  bit read_second [8];
+  bit busy [IDS];
+  line_t read_line [IDS];
+  logic [33:0] read_addr [IDS];
+  longint read_due [IDS];
+  bit read_second [IDS];
   int reads;
 
   // READY RESPONSES
   function automatic int pick_response();
     int ready [$];
-    for (int id = 0; id < 8; id++) begin
+    for (int id = 0; id < IDS; id++) begin
       if (busy[id] && read_due[id] <= now && longint'(read_addr[id]) != l2_held_line[BANK]) begin
         ready.push_back(id);
       end
@@ -52,7 +55,7 @@ module vmu_l2_link
     credits = CREDITS;
     credit_due.delete();
     half = 0;
-    for (int id = 0; id < 8; id++) begin
+    for (int id = 0; id < IDS; id++) begin
       busy[id] = 0;
       read_second[id] = 0;
     end
@@ -60,6 +63,7 @@ module vmu_l2_link
   endfunction
 
   longint unsigned rng_state;
+  longint unsigned id_state;    // own stream, so that the id bits do not move the other draws
 
   function automatic int draw(int lo, int hi);
     rng_state = next_random(rng_state);
@@ -74,6 +78,7 @@ module vmu_l2_link
 
   initial begin
     rng_state = stream_seed(BANK);
+    id_state = stream_seed(vmu_pkg::BANKS + 1 + BANK);
     now = 0;
     clear();
     req_credit = 0;
@@ -96,6 +101,7 @@ module vmu_l2_link
       rsp_data <= '0;
     end else begin
       int id;
+      logic [ID_BITS-1:0] beat_id;
 
       // REQUESTS
       if ($isunknown(req_valid)) begin
@@ -104,6 +110,8 @@ module vmu_l2_link
         l2_last_active[BANK] = cycle;
         if ($isunknown({req_write, req_id, req_addr})) begin
           fail($sformatf("bank %0d: l2 request fields are unknown", BANK));
+        end else if (int'(req_id) >= READS) begin
+          fail($sformatf("bank %0d sent request id %0d, which names none of its %0d line buffers", BANK, req_id, READS));
         end
         if (credits == 0) begin
           fail($sformatf("bank %0d sent a request beat without a credit", BANK));
@@ -174,7 +182,12 @@ module vmu_l2_link
       if (id >= 0) begin
         l2_last_active[BANK] = cycle;
         rsp_valid <= 1;
-        rsp_id <= 3'(id);
+
+        // The bits above those that a bank reads are drawn anew for every beat.
+        id_state = next_random(id_state);
+        beat_id = ID_BITS'(id_state >> 16);
+        beat_id[READ_ID_BITS-1:0] = READ_ID_BITS'(id);
+        rsp_id <= beat_id;
         if (!read_second[id]) begin
           rsp_data <= read_line[id][255:0];
           read_second[id] = 1;
