@@ -71,9 +71,12 @@ meet every design target: setup +50.1 ps at SS, hold +8.6 ps at FF,
 worst slew 291.2 ps, clock slew 55.5 ps at TT; `make measure` (with the
 partition's netlist and parasitics of R15's partition sign-off) and
 `make scan-flush-top` passed, with flat insertion 535.3 ps and flat skew
-87.3 ps. Release 1.1 is not made: it waits for R13's partition sign-off
-and its top's sign-off again (record "Closure: R4 and later", section
-"R13's ECO, patch, trim and sign-off").
+87.3 ps (record "Closure: R4 and later", section "R13's ECO, patch, trim
+and sign-off"). R15's and R13's build folders were lost with that
+machine. Release 1.1 is not made: the locked limits now hold a goal of
+4000 conflict-free elements per 1000 cycles for stores as well as loads,
+and stores narrower than 64 bits reach 2000 (open items below), so the
+top's sign-off is open on that goal.
 
 ## Targets and results
 
@@ -101,7 +104,9 @@ built again on new machines, signed off with every figure of R6.
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, every hit load beat | at most 11 cycles | 11 | bench `+test=workload` |
-| conflict-free throughput | 4000 elements / 1000 cycles | 4000 | bench `+test=workload` |
+| conflict-free throughput, loads | 4000 elements / 1000 cycles | 4000 | bench `+test=workload` |
+| conflict-free throughput, stores of 1, 2 and 4 bytes | 4000 elements / 1000 cycles | 2000, missed | bench `+test=latency+wbuf+store_rate` |
+| conflict-free throughput, 64-bit stores | 4000 elements / 1000 cycles | 4000 | bench `+test=latency+wbuf+store_rate` |
 | bench runs | all pass | 12 of 12 at each level | `make bench` |
 | coverage, lines / branches | 90% | top 99.3% / 99.0%, partition 98.8% / 98.5% | `make ci` (top), R6 sign-off (partition) |
 | mutants, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `make bench` |
@@ -213,8 +218,16 @@ unreachable). The plan's section "RTL freeze" gives each.
 
 ## Open items
 
-`signoff/pending` is empty: on R11, `signoff run` found nothing failing
-under the top's setup and slew rows and asked for their removal.
+`signoff/pending` holds one row: conflict-free stores narrower than 64
+bits issue at 2000 elements per 1000 cycles, half of the goal of 4000
+(bench run `latency+wbuf+store_rate`). Every narrow store beat owes 2n
+issue cycles (`rtl/vmu_request.sv`), because its merge read keeps the
+bank's write buffer from draining into that macro pair, and the
+interface's Acceptance rule states the same. Indexed beats of two narrow
+stores in two banks reach 1000. One beat a cycle needs a bank datapath
+whose merge read does not block the drain, which changes the plan. With
+this item open, the top's sign-off can give SIGNOFF OPEN at best, and a
+`--release` run fails.
 
 - Release 1.1 is not made. Its first build, R15, signed off at both
   levels with every design target met (after the trim). The second, R13,
