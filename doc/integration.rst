@@ -408,3 +408,9 @@ Open items
   0.6 ps, setup 7.4 ps and hold 7.2 ps at the top. None of them leaves
   room for the typical-only SRAM views beyond their 10% derate.
 * The partition's L2 input budget does not match the top's, as above.
+* Conflict-free stores narrower than 64 bits issue at 2000 elements per
+  1000 cycles on the main line (bench run ``latency+wbuf+store_rate``),
+  half of the 4000 that loads and 64-bit stores reach. Each narrow store
+  beat owes 2n issue cycles, as the Gyor-VMU interface states under
+  Acceptance, and release 1.0's RTL has the same rule. The goal of 4000
+  stays open.
