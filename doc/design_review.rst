@@ -95,8 +95,10 @@ that covers each case.
        a cycle.
      - The write buffer drains into macros that the current access leaves
        free, and a 64-bit store reads only the tags. A narrow store beat
-       owes two issue cycles per element in its bank.
-     - ``+test=latency``
+       owes two issue cycles per element in its bank, so a stream of
+       narrow stores still runs at two elements a cycle. That part is
+       open.
+     - ``+test=latency``, ``+test=store_rate``
    * - S1
      - high
      - A buffered store to line A survived the replacement of A by B, later
