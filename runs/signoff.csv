@@ -1,5 +1,6 @@
 name,figure,value
 gyor_vmu,bench_conflict_free_elements_per_kcycle,4000
+gyor_vmu,bench_conflict_free_store_elements_per_kcycle,2000
 gyor_vmu,bench_hit_latency_cycles,11
 gyor_vmu,cell_area_um2,4281.65
 gyor_vmu,core_area_um2,101966
