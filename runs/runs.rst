@@ -94,6 +94,13 @@ R13  gyor_vmu ECO       +13.0 ps   0          +8.1 ps   0        0     not read
 R13  gyor_vmu patch     +50.1 ps   0          +8.7 ps   --       0     not read
 R13  gyor_vmu trim      +50.1 ps   0          +8.7 ps   --       --    not read
 R13  gyor_vmu sign-off  +50.1 ps   0          +8.6 ps   --       clean 4,285.1
+R16  vmu_bank sign-off  +15.1 ps   0          +2.6 ps   --       clean 3,768.9
+R16  gyor_vmu route     -34.5 ps   -34.5 ps   repaired  0        --    not read
+R16  gyor_vmu final     -18.5 ps   -49.0 ps   repaired  0        0     not read
+R16  gyor_vmu ECO       +15.5 ps   0          +6.3 ps   --       0     not read
+R16  gyor_vmu patch     +52.6 ps   0          +4.9 ps   --       0     not read
+R16  gyor_vmu trim      +52.6 ps   0          +8.2 ps   --       --    not read
+R16  gyor_vmu sign-off  +52.6 ps   0          +8.0 ps   --       clean 4,281.7
 ==== ======== ========= ========== ========== ========= ======== ===== ===========
 
 Hold is repaired after the clock tree, so the hold figures are shown only.
@@ -138,6 +145,11 @@ design target met. R13 is the second build of the top from R15's global
 route, with ``OR_SEED=1 OR_K=0.05`` and the detailed route at 6 threads,
 whose routed database differs from R15's; its sign-off failed only its
 ``levels`` check, since its build folder has no sign-off run of the
-partition that it copied from R15. R4's sign-off row
+partition that it copied from R15. R16 is the build again on a
+replaced machine, from an empty ``build/`` folder, with R15's commands
+and the top's corrected ``l2_rsp_id`` assertion (removed in synthesis):
+every figure is R15's, and its top's sign-off is OPEN only on the goal
+for conflict-free narrow stores (record "Closure: R4 and later",
+section "R16: the build again on a replaced machine"). R4's sign-off row
 is the run after its second ECO. Hold of P7 and P8 is at FF
 before any hold repair.
