@@ -19,7 +19,7 @@ beside the two TLB macros, and the clock trunk from the southwest corner
 to one driver under each partition. The partition by unit is in
 `doc/images/vmu_bank_units.png` (run R6, `make bank-picture-units`).
 The routed top's own wiring on M4 to M6, without cells, fill and power
-grid, is `doc/images/gyor_vmu_routed.png` (run R15 after its trim, `make picture`).
+grid, is `doc/images/gyor_vmu_routed.png` (run R15 after its trim, `make picture`; R16's trimmed database draws the same file).
 
 **Status.** Release 1.0 (tag `v1.0`, commit 9ba72db) is signed off as
 built on the machine that made it: there the release run R9, `make
@@ -48,35 +48,39 @@ Liberty views hold every input to 320 ps of slew; the top's ECO, patch,
 trim and sign-off read them (record "Closure: R4 and later", sections
 "R12 and R13" to "The trim").
 
-R15 is the build on this machine: `make NUM_CORES=8 top-grt` from an
-empty `build/` folder in a fresh clone, then the rest from the global
-route with `make NUM_CORES=12` (the thread count does not change the
-route: R15's routed database equals R14's by md5). Its partition signed
-off (SIGNOFF PASS, 29 checks, every figure of R6). Its top, after the
-trim (commit 32d6642), gave SIGNOFF PASS with 29 checks and `--record`:
-setup +52.6 ps at SS, hold +8.0 ps at FF, worst slew 290.6 ps, clock
-slew 56.8 ps at TT; `make measure` and `make scan-flush-top` passed,
-with flat insertion 535.7 ps and flat skew 87.4 ps. Every design target
-for release 1.1 is met on R15 (table below). With `--release`, each
-level gave SIGNOFF PASS (29 checks at the partition, 30 at the top), and
-`make views` wrote the hand-off views with every check passing.
+R16 is the build on the present machine, which replaced the one that
+built R15 and R13 and took their build folders with it: `make
+NUM_CORES=8 top-grt` from an empty `build/` folder in a fresh clone of
+commit c14bf82, then `make NUM_CORES=12 top-trim-gds` from the global
+route. Commit c14bf82 differs from R15's flow only in the top's
+`l2_rsp_id` assertion, which synthesis removes. R16 repeated R15 stage
+by stage: the same global route guides by md5, the same violations after
+every iteration of each detailed route (its routed database differs from
+R15's by md5, for a cause we did not find), the same edits in the ECO, patch
+and trim, and every sign-off figure. Its partition gave SIGNOFF PASS
+with 29 checks and every figure of R6. Its top's `signoff run --record`
+gave SIGNOFF OPEN: 28 checks passed, and `goals` is open only on its
+pending row, conflict-free stores narrower than 64 bits at 2000 elements
+per 1000 cycles against the locked goal of 4000 (open items below).
+Setup +52.6 ps at SS, hold +8.0 ps at FF, worst slew 290.6 ps and clock
+slew 56.8 ps at TT; `make measure`, `make scan-flush-top` and `make
+scan-flush-bank` passed, with flat insertion 535.7 ps and flat skew
+87.4 ps. Every design target for release 1.1 in the table below is met
+(record "Closure: R4 and later", section "R16: the build again on a
+replaced machine").
 
-R13 is the second build, from R15's global route with `OR_SEED=1
-OR_K=0.05` and its detailed route at 6 threads: its routed database
-differs from R15's by md5. With this flow's ECO, patch and trim, its
-top's `signoff run` gave SIGNOFF FAIL with 28 checks passed and one
-failed, `levels`: R13's build folder holds R15's partition, copied with
-the global route, but no sign-off run of that partition. Its figures
-meet every design target: setup +50.1 ps at SS, hold +8.6 ps at FF,
-worst slew 291.2 ps, clock slew 55.5 ps at TT; `make measure` (with the
-partition's netlist and parasitics of R15's partition sign-off) and
-`make scan-flush-top` passed, with flat insertion 535.3 ps and flat skew
-87.3 ps (record "Closure: R4 and later", section "R13's ECO, patch, trim
-and sign-off"). R15's and R13's build folders were lost with that
-machine. Release 1.1 is not made: the locked limits now hold a goal of
-4000 conflict-free elements per 1000 cycles for stores as well as loads,
-and stores narrower than 64 bits reach 2000 (open items below), so the
-top's sign-off is open on that goal.
+On the previous machine, R15 signed off at both levels with the same
+figures (SIGNOFF PASS, 29 checks each, and with `--release`), before the
+locked limits held the goal for stores. R13, the second build from R15's
+global route with `OR_SEED=1 OR_K=0.05`, had a routed database that
+differs from R15's by md5 and met every design target (setup +50.1 ps,
+hold +8.6 ps, flat skew 87.3 ps), its top's sign-off failing only
+`levels` for want of the partition's sign-off in its build folder
+(sections "R15 trimmed: sign-off and the own scripts" and "R13's ECO,
+patch, trim and sign-off"). Release 1.1 is not made: with the goal for
+narrow stores open, the top can give SIGNOFF OPEN at best, and
+`signoff run --release` on R16's top gave SIGNOFF FAIL, with 29 checks
+passed and `goals` failed on that row.
 
 ## Targets and results
 
@@ -93,13 +97,17 @@ commit bffa534 from an empty `build/` folder. It gave every figure of
 R6 and R8 again, unchanged. R11 is the top built again on the previous
 machine from R7's placement with the flow of commit 470093b (record
 "Closure: R4 and later", R11); the partition is R6's. R15 is this
-commit's flow built on the present machine: `make NUM_CORES=8 top-grt`
+commit's flow built on an earlier machine: `make NUM_CORES=8 top-grt`
 from an empty `build/` folder in a fresh clone, the rest from the global
 route, the top's ECO at commit 1e64953, its patch at e396d95 and its trim
 at 32d6642 (record "Closure: R4 and later", sections "R15" to "R15
-trimmed"). The top's rows give R15 after the trim, and release 1.0's
-figures stand in the record "Release 1.0". R12's and R15's partitions,
-built again on new machines, signed off with every figure of R6.
+trimmed"). R16 is the same build from an empty folder on the present
+machine, at commit c14bf82, with the top's sign-off at b1317e4: it
+gave every figure of R15 (section "R16: the build again on a replaced
+machine"), so the rows that name R15 hold for R16 too. The top's rows
+give R15 after the trim, and release 1.0's figures stand in the record
+"Release 1.0". R12's, R15's and R16's partitions, built again on new
+machines, signed off with every figure of R6.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -134,23 +142,26 @@ built again on new machines, signed off with every figure of R6.
 Design targets for release 1.1, beside the unchanged limits, chosen to
 cover the variation that a rebuild on a second machine showed:
 
-| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, patch | R15, trim | R13, trim |
-|---|---|---|---|---|---|---|---|---|
-| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.6 ps | +52.6 ps | +50.1 ps |
-| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +4.9 ps, missed | +8.0 ps | +8.6 ps |
-| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps | 290.6 ps | 291.2 ps |
-| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps | 56.8 ps | 55.5 ps |
-| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 535.7 ps | 535.7 ps | 535.3 ps |
-| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.9 ps, missed | 87.4 ps | 87.3 ps |
+| figure | limit | target | R8 (release 1.0) | second machine | R11 | R15, patch | R15, trim | R13, trim | R16, trim |
+|---|---|---|---|---|---|---|---|---|---|
+| setup, top, SS | 0 | at least +20 ps | +7.4 ps | -2.1 ps | +48.2 ps | +52.6 ps | +52.6 ps | +50.1 ps | +52.6 ps |
+| hold, top, FF | 0 | at least +5 ps | +7.2 ps | +5.0 ps | +8.2 ps | +4.9 ps, missed | +8.0 ps | +8.6 ps | +8.0 ps |
+| worst slew, top, SS | 320 ps | at most 305 ps | 318.7 ps | 322.2 ps | 296.3 ps | 290.6 ps | 290.6 ps | 291.2 ps | 290.6 ps |
+| clock slew, top, TT | 60 ps | at most 57 ps | 59.4 ps | not reported | 51.5 ps | 56.8 ps | 56.8 ps | 55.5 ps | 56.8 ps |
+| flat insertion, SS | 595 ps | at most 585 ps | 592.6 ps | not run | 529.3 ps | 535.7 ps | 535.7 ps | 535.3 ps | 535.7 ps |
+| flat skew, SS | 100 ps | at most 95 ps | 96.1 ps | not run | 97.8 ps, missed | 95.9 ps, missed | 87.4 ps | 87.3 ps | 87.4 ps |
 
 R15's columns are two sign-offs of the same build (`signoff run
 signoff/gyor_vmu.toml`, both SIGNOFF PASS with 29 checks, and `make
 measure` on each): after the patch, which routes the ruled nets again,
 and after the trim, which swaps four cells and changes no wire (record
 "Closure: R4 and later", sections "R15's sign-off on the patch" and
-"The trim"). The trim's run is the one recorded in `runs/signoff.csv`. R13's
+"The trim"). R13's
 column is its top's `signoff run` (SIGNOFF FAIL on `levels` only, above)
-and `make measure`.
+and `make measure`, and R16's its top's `signoff run --record` (SIGNOFF
+OPEN on the goal for narrow stores only) and `make measure`. R16's run
+is the one recorded in `runs/signoff.csv`, whose figures are R15's
+trimmed sign-off's with the narrow store figure added.
 On the patch, the flat skew's earliest flop was partition 1's reset
 register, as on R11, whose far buffer the ECO's leaf step had fed from
 its driver's input on a placement estimate; the trim gives that buffer
@@ -229,15 +240,17 @@ whose merge read does not block the drain, which changes the plan. With
 this item open, the top's sign-off can give SIGNOFF OPEN at best, and a
 `--release` run fails.
 
-- Release 1.1 is not made. Its first build, R15, signed off at both
-  levels with every design target met (after the trim). The second, R13,
-  from the same global route with `OR_SEED=1 OR_K=0.05` (the thread count
-  alone does not change the route; `OR_SEED` alone swaps no net, since
-  the number of swaps is the nets times `OR_K`, whose default is 0), has
-  a routed database that differs from R15's; its top's sign-off failed
-  only `levels`, for want of a partition sign-off in its build folder,
-  and its figures meet every design target. Two detailed routes of the top do not
-  fit in the machine's 47 GB.
+- Release 1.1 is not made, because of the open goal above. Its builds
+  meet every design target: R15 signed off at both levels before the
+  goal for stores was locked, R16 repeated R15 figure for figure on a
+  replaced machine, and R13, from R15's global route with `OR_SEED=1
+  OR_K=0.05` (the thread count alone does not change the route; `OR_SEED`
+  alone swaps no net, since the number of swaps is the nets times
+  `OR_K`, whose default is 0), has a routed database that differs from
+  R15's, and its top's sign-off failed only `levels`, for want of a
+  partition sign-off in its build folder. R13's build folder was lost
+  with the machine, so the second build's sign-off was not repeated. Two
+  detailed routes of the top do not fit in the machine's 47 GB.
 - The flat skew target (95 ps) was missed on R11 (97.8 ps) and on R15
   before its trim (95.9 ps), both times by partition 1's reset register,
   which hangs on a net of the clock tree's second level, not on a leaf.
